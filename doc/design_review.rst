@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in
+it. They were given the requirements and the plan and asked to break it with
+concrete cases. Every finding below was shown with a failing case and is
+fixed in the plan. A second review of the plan added R12. The last column
+names the testbench run or flow run that covers the case (see
+:doc:`verification` for the runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - About 105 tags are outstanding when ``rst_n`` is asserted alone. Tag
+       state clears and the tag pointer restarts at 0. The host returns an
+       old tag 60 after a new tag 60 was issued, and the old data leaves
+       under the new PSN with good check bits.
+     - High
+     - A quiet period of 2,048 cycles after ``rst_n``: no host read is
+       issued and every completion line is accepted and discarded. Lines
+       for a tag that is not outstanding are discarded and counted.
+     - Bench run ``reset_clk``: ``rst_n`` in mid-traffic while the host keeps
+       returning old completions. No old byte may leave, and
+       ``CNT_CPL_DISCARDED`` must match the host's count.
+   * - R2
+     - With the request toggle at 1, ``reg_rst_n`` alone clears it and the
+       ``clk`` side repeats the last access, then ``reg_ack`` pulses with no
+       request. With ``rst_n`` alone the last write is replayed into reset
+       registers.
+     - High
+     - Each reset is synchronized into the other domain, both halves of the
+       handshake stay in reset while either domain is, ``reg_ack`` stays low
+       until both are out, and an access in flight is dropped for good.
+     - Bench run ``reset_reg``: each reset alone and both together, asserted
+       in each cycle of a transfer, then an access in the first cycle after
+       the reset ends.
+   * - R3
+     - A first synthesis just over 50,000 cells pushes ``TAGS`` to 96. A tag
+       is held for the round trip and about 90 more cycles, so 96 tags carry
+       about 360 Gb/s at a 1.0 us round trip.
+     - High
+     - The tag lifetime is derived in :doc:`specification`. Only 120 to 128
+       tags meet 400 Gb/s, the choice moves the cell count by under 0.5%, and
+       ``TAGS`` is 128.
+     - Bench run ``workload``: aligned and unaligned READs at a 1.0 us round
+       trip, ``throughput_gbps`` at least 400.
+   * - R4
+     - A zero-length READ at PSN 20 after a 4 KB READ at PSN 19 has no host
+       read and so no tag. The release never sees it, or a tag with zero
+       expected lines never lands.
+     - High
+     - A zero-length READ takes one tag with zero lines and no host read.
+       A tag has landed when its landed count equals its expected count, so
+       it lands at issue.
+     - Bench run ``random``: zero-length READs alone, between longer READs
+       of one queue pair, and at the tag limit.
+   * - R5
+     - With a 16-byte header and an aligned address, output beat *k* holds
+       the tail of line *k*-1 and the head of line *k*. Line *k*-1 waits one
+       cycle for line *k*, so with seven stages its bytes leave 8 cycles after
+       their read, at 63 of 64 offsets.
+     - High
+     - Syndrome and correction share one stage, so the newest line reaches
+       the port in 6 cycles and the held line in 7.
+     - An RTL assertion in the release checks the bound byte by byte at
+       every offset, in every bench run. Runs ``random`` and ``workload``
+       use offsets that straddle two lines.
+   * - R6
+     - With two row groups stacked in one column, each first-level mux joins
+       two pins 84 um apart, and about 1,040 vertical wires cross a 20 um
+       channel that has about 960 usable tracks.
+     - High
+     - A column holds the low and high halves of one row group, so the
+       macros that face each other across a channel hold the same bits of
+       two row groups at the same height.
+     - Global route of the placed floorplan, with its congestion picture in
+       the run records and no overflow in the channels.
+   * - R7
+     - ``rst_n`` falls 300 ps into a cycle with ``desc_valid`` and
+       ``desc_ready`` high. ``desc_ready`` comes from a flop with a
+       synchronous reset and stays high to the edge, so the upstream counts a
+       transfer that the intake drops.
+     - High
+     - Every handshake output is forced low by its domain's reset ahead of
+       its port, and that path is bounded by the reset's maximum delay.
+     - Link monitors in every bench run, with resets asserted at random
+       points inside a cycle in the reset runs.
+   * - R8
+     - The tag limit is set to 8 and an 8 KB READ at 0x1010 arrives. Its
+       first packet needs 9 tags and waits for all of them, and no tag is
+       ever freed.
+     - Medium
+     - The limit never goes below 9.
+     - Bench run ``registers``: limits of 0 to 9 with unaligned 4 KB
+       packets.
+   * - R9
+     - PSN 100 to 102 of one queue pair are outstanding, PSN 100 is
+       poisoned and becomes a NAK, and software clears the error before PSN
+       102 lands. PSN 102 leaves after the NAK with PSN 101 missing.
+     - Medium
+     - A clear advances the queue pair's 2-bit epoch, which every tag record
+       carries, and the release drains tags of an older epoch.
+     - Bench run ``poison``: the clear at each point of the drain.
+   * - R10
+     - With one feed point per bump at a 50 um pitch, the kit's notes read
+       2.7% of drop at 1.6 W/mm2, so 2.5% is reached at about 98 mW in this
+       core, against 41 mW of macros and 50 to 60 mW of logic.
+     - Medium
+     - Each bump is modeled by the points of the M9 straps under its 16 um
+       pad.
+     - The sign-off IR check with those sources.
+   * - R11
+     - ``rsp_tready`` must enable all 580 ``rsp_`` output flops in the cycle
+       it arrives, and they span 167 um of the east edge, so it cannot land
+       in a flop within 20 um of its pin.
+     - Low
+     - Ready inputs drive their output register enables directly within
+       their budgets and are exempt from the 20 um rule.
+     - The placed design's port-path report for ``rsp_tready`` and
+       ``hrd_ready``, and the floorplan check with the exemption.
+   * - R12
+     - A 1 MB READ of queue pair 5 takes about 21 us to cut. Its first packet
+       is poisoned, the NAK leaves after about 1.1 us, and software clears the
+       error at 5 us. If the epoch is stamped when each tag is issued, the
+       remaining tags take the new epoch and about 190 packets of the failed
+       READ leave after its NAK. Requests waiting in the intake have the same
+       fault.
+     - High
+     - The epoch is sampled once, when the request is accepted at ``desc_``,
+       and written into all its tags. A clear advances the epoch only when the
+       error bit is set.
+     - Bench run ``poison``: a long READ whose first packet is poisoned, with
+       the clear while it is still being cut and another READ of the same
+       queue pair waiting in the intake.

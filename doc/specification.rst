@@ -1,0 +1,342 @@
+Specification
+=============
+
+``rre`` is the responder read engine of the NIC. It takes validated RDMA
+READ requests, cuts them into 4 KB response packets and 512-byte host reads
+on up to 128 tags, lands the completions by tag in ECC-protected staging, and
+releases the data in request order as READ response packets with BTH and
+AETH inserted. A poisoned or uncorrectable chunk turns its packet into a NAK
+or stomps it and puts its queue pair in error. The NIC holds two copies, one
+for each 400G port.
+
+We build it as one flat level, ``rre``, in ASAP7 at 1.1 GHz. The late kit
+update is closed as a second level, ``rre_eco``, by an ECO on the routed
+database. What is seen at the ports and registers is in :doc:`interface`.
+The ordering protocol and the release schedule are in :doc:`protocol`.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Core clock ``clk``
+     - 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup and 8 ps
+       hold uncertainty. Hold also at FF.
+   * - Register clock ``reg_clk``
+     - 200 MHz, asynchronous, 100 ps setup and 8 ps hold uncertainty.
+   * - Throughput
+     - 400 Gb/s sustained, one 64-byte beat per cycle within a packet, a 4 KB
+       packet in 65 cycles.
+   * - Staging read to response port
+     - At most 7 cycles.
+   * - Size
+     - About 50,000 cells and 14 macros. SLVT at most 35% of cells.
+   * - Floorplan
+     - Rectangle 1.7:1, 52% starting utilization, signals on M1 to M7,
+       supply on M8 and M9, 30 x 30 um keep-out at the southeast corner.
+   * - Static IR drop
+     - 2.5% per rail.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Domain
+   * - ``clk``
+     - 909 ps
+     - 27 ps, 8 ps
+     - Everything except the register port.
+   * - ``reg_clk``
+     - 5.0 ns
+     - 100 ps, 8 ps
+     - The ``reg_clk`` half of the register handshake.
+
+* ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk``
+  domain. Each is asserted asynchronously and released through a two-stage
+  synchronizer. All other flops take a synchronous reset from a synchronizer,
+  because ASAP7 has no scan flop with an asynchronous reset.
+* The handshake halves use a reset of their own, made from both raw resets
+  and synchronized into each domain, so that they stay in reset while either
+  domain is.
+* The only crossings are the register handshake (a request toggle and a
+  response toggle, each through a two-flop synchronizer, with the request
+  and the read data held stable in flops while the toggle crosses) and the
+  resets. The constraints bound them with ``set_max_delay`` of 900 ps with
+  ``-ignore_clock_latency``, under one ``clk`` period, and there is no false
+  path between the clocks.
+* Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
+  ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses the reset
+  synchronizers. Clock gates are ``ICGx1`` cells behind ``rre_clock_gate``,
+  enabled by ``enable | scan_en | test_mode``.
+* Full scan has 16 chains. Chain 0 holds the ``reg_clk`` flops and chains 1
+  to 15 the ``clk`` flops, balanced and stitched by placement. The reset
+  synchronizers stay out of the chains.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Both resets must be held for at least 20 ns, four ``reg_clk`` cycles. The
+copy of a reset in the other domain passes a two-stage synchronizer of that
+domain. Two edges of the slower clock, one cycle for metastability and one
+for a toggle that may be crossing make four ``reg_clk`` cycles, and 20 ns is
+22 ``clk`` cycles, far more than the two ``clk`` cycles that the core needs.
+
+The quiet period after ``rst_n`` is 2,048 cycles (1.86 us). It exceeds the
+longest host round trip that the NIC allows (1.3 us) with 0.56 us of margin,
+and is a power of two so that its counter is one 11-bit register.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ``rre_intake``
+     - Four-entry request queue. Samples the queue pair's enable and epoch at
+       acceptance. ``desc_ready`` is a flop.
+   * - ``rre_segmenter``
+     - Cuts requests into packets and host reads, issues tags in circular
+       order under ``TAG_LIMIT``, writes each tag's record into the tag table
+       and its line count into tag state. Owns the quiet period.
+   * - ``rre_tag_state``
+     - Expected and landed line counts, poison and packet-end flags of every
+       tag, in flops. Takes one ingress update and one issue each cycle, and
+       presents the head packet to the release.
+   * - ``rre_ingress``
+     - Two-entry skid buffer on ``cpl_``, discard rules, SEC-DED encoding and
+       the staging write.
+   * - ``rre_staging``
+     - Twelve macros in four row groups, one write and one read each cycle.
+   * - ``rre_release``
+     - Starts a packet when all its lines have landed, reads staging one line
+       a cycle, corrects, rotates, inserts the header and drives ``rsp_``.
+       Sends NAKs, stomps, drains and raises events.
+   * - ``rre_ecc_encode``, ``rre_ecc_decode``
+     - SEC-DED (72,64) on each 64-bit word.
+   * - ``rre_rotate``, ``rre_header``
+     - Byte rotation by the address offset less the header length, and the
+       BTH and AETH bytes.
+   * - ``rre_context``
+     - The context macro (destination queue pair, P_Key, MSN) and the error
+       bits and epochs in flops.
+   * - ``rre_regs``, ``rre_reg_port``
+     - The registers in the ``clk`` domain and the ``reg_clk`` half of the
+       handshake.
+
+Tags and throughput
+-------------------
+
+400 Gb/s is 45.5 bytes per ``clk`` cycle, so a 4 KB packet must leave on
+average every 90.1 cycles. It takes 8 host reads when aligned and 9 when not,
+so a tag is issued every 11.3 or 10.0 cycles. A packet of 65 beats carries
+63.0 bytes a cycle, so the response link is busy 72% of the time at the
+target rate.
+
+A tag is held from its issue to the end of its packet's staging reads. For
+tag *i* of a packet of *n* tags issued every *d* cycles this is the round trip
+*T*, plus the wait for the packet's last tag, (*n*-1-*i*) *d*, plus about 65
+cycles of streaming, so the average hold is *T* + (*n*-1) *d*/2 + 65.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Traffic
+     - *n*, *d*
+     - Tags busy at *T* = 1,100 cycles
+     - Longest *T* with 128 tags
+   * - Aligned 4 KB
+     - 8, 11.3
+     - 108
+     - 1,337 cycles (1.22 us)
+   * - Unaligned 4 KB
+     - 9, 10.0
+     - 121
+     - 1,175 cycles (1.07 us)
+
+Only 120 to 128 tags meet the target for unaligned traffic at a 1.0 us round
+trip, so ``TAGS`` is 128, the most that the 7-bit tag allows. One tag costs
+about 30 cells, so the range moves the cell count by under 0.5%. The staging
+store holds 8 lines of 64 bytes for every tag, 1,024 lines in all.
+
+The outstanding-tag limit never goes below 9, the most tags that one packet
+takes, because a packet starts only when all its tags have landed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 8 20 20
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Ports
+   * - Staging data, 1,024 x 512
+     - ``fakeram7_256x256``
+     - 8
+     - 33.25 x 84.0
+     - one read or write
+   * - Staging check bits, 1,024 x 64
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - one read or write
+   * - Tag table, 128 x 64
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - one read, one write
+   * - Queue pair context, 256 x 64
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - one read or write
+
+The macros take 26,136 um2. A staging row group is one line of each of its
+three macros, addressed by ``{tag, beat[2]}``, and the row group is
+``beat[1:0]``. The macros' Liberty views are typical only, so we derate them
+by 10%: 240 ps from clock to read data and 55 ps of setup. Figures that rest
+on them are estimates. Their pins are on the west edge on M4, so a macro
+faces a channel in R0 or MY only.
+
+Release pipeline
+----------------
+
+The release starts a packet only when every tag of it has landed, then reads
+one staging line a cycle and streams the packet with no idle beat. The data
+path has six register stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Stage
+     - Work
+     - Place
+   * - 1
+     - Macro read and first row-group mux
+     - Channels between facing columns
+   * - 2
+     - Transit and final mux
+     - East region
+   * - 3
+     - Syndrome and correction
+     - East region
+   * - 4, 5
+     - Byte rotation
+     - East region, in ``rsp_`` bit order
+   * - 6
+     - Merge of two lines with the header
+     - ``rsp_`` output register
+
+An output beat joins the tail of one line and the head of the next, so the
+older line waits one cycle. The newest line reaches the port 6 cycles after
+its read and the held line 7, which is the bound. An RTL assertion in the
+release checks it byte by byte.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Interface
+     - Outside delay
+     - Left inside the block at SS (909 ps less delay and 27 ps)
+   * - ``desc_``, ``rsp_``
+     - 410 ps
+     - 472 ps
+   * - ``cpl_``, ``hrd_``
+     - 360 ps
+     - 522 ps
+   * - ``err_`` (out, 10 fF)
+     - 450 ps
+     - 432 ps
+   * - ``reg_``
+     - 2.0 ns of 5.0 ns
+     - 2.9 ns
+
+Every input except a ready lands in a flop within 20 um of its pin, and every
+output leaves a flop placed the same way. ``rsp_tready`` and ``hrd_ready``
+drive the enables of their output registers directly, because a valid/ready
+link needs them in the cycle they arrive. The ready paths have the 472 and
+522 ps above for the buffer tree to 580 and 76 flops.
+
+A staging read spends 240 ps in the macro and leaves about 430 ps for the
+first row-group mux and the wire to the channel register. The transit stage
+crosses up to 210 um from the channels to the east region.
+
+Floorplan
+---------
+
+The core area is the synthesized cell area plus the macro area over 52%.
+The die is a 1.7:1 rectangle. The frozen figures are set from the first
+synthesis and recorded in the run records.
+
+::
+
+              desc_ (north, west end)                      err_ (north, east end)
+   +-----------------------------------------------------------------------------+
+   | intake    | A   |ch1| B   | C   |ch2| D   | E |ch3| tag table, context      |
+   | segmenter |RG0  |   |RG1  |RG2  |   |RG3  |ecc|   | release, rotator,       |
+   | hrd_      | MY  |   | R0  | MY  |   | R0  |MY |   | header                  |
+   | ingress   |     |   |     |     |   |     |   |   |        rsp_ (east)      |
+   | cpl_      |     |   |     |     |   |     |   |   |                         |
+   |---------------- south strip: registers, clock entry ------------| keep-out |
+   | scan_          reg_             clk, rst_n                      | 30 x 30  |
+   +-----------------------------------------------------------------------------+
+
+* Five macro columns sit flush with the north core edge, each 168 um tall.
+  A staging column holds the low and high halves of one row group, so the
+  two macros that face each other across a channel hold the same bits of two
+  row groups at the same height, and each first-level mux joins two pins level
+  with it.
+* The channels are about 20 um wide. A 256-bit half line needs 512 vertical
+  wires along a 168 um column pair only at its ends, since the buses enter and
+  leave sideways at the height of their pins.
+* The west region holds the intake, segmenter, ingress, ECC encoder and tag
+  state. The east region holds the tag table and context macros at the north
+  edge, the release pipeline and the rotator in the bit order of the ``rsp_``
+  pins.
+* The thermal sensor keep-out at the southeast corner has a hard placement
+  blockage, routing blockages on M1 to M7, and no pins.
+
+Power
+-----
+
+Rails are on M1 and M2, straps on M5 and M6 cover the macros' M4 supply
+pins, and the mesh climbs to M9. The grid is fed as the NIC's bump map feeds
+it, one VDD and one VSS bump every 50 um in each direction, and each bump is
+modeled by the points of the M9 straps under its 16 um pad. The macros
+draw 41 mW (4 mW for each 256x256 and 1.5 mW for each smaller macro), and the
+logic is estimated at 50 to 60 mW. At 2.5% of the supply the drop limit is
+17.5 mV at 0.7 V.
+
+Kit update
+----------
+
+After closure a script builds the updated kit from the installed one. It
+bans SLVT AOI and OAI cells of four or more inputs and the smallest SLVT XOR2
+and XNOR2, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7
+in copies of the technology LEF and the extraction rules. ``rre_eco`` starts
+from the routed ``rre`` database, swaps the banned cells, repairs timing and
+routes incrementally with no macro, pin or outline change.
