@@ -195,7 +195,9 @@ Response packets
 Packets leave in the order in which their requests were accepted, so every
 queue pair's packets leave in PSN order. A packet starts only when every
 line of it has landed, and then leaves with no idle cycle between beats while
-``rsp_tready`` is high.
+``rsp_tready`` is high. Between packets there can be idle cycles. A packet
+never starts in the cycle after a one-beat Last or Only packet of any queue
+pair, because that cycle writes the MSN back.
 
 A packet is a header followed by its payload. Packet byte 0 is byte lane 0
 of the first beat. Every beat but the last has all 64 ``rsp_tkeep`` bits set.
