@@ -271,9 +271,15 @@ A word with an uncorrectable error counts in ``CNT_ECC_UNCORRECTABLE``.
   line is the packet's last. It has ``rsp_tlast`` and ``rsp_stomp`` set,
   ``rsp_tkeep`` as for a full beat (or as planned if it was the last beat
   anyway), and undefined data. The queue pair goes to error and one event
-  with cause 2 is sent. The rest of that packet is drained.
+  with cause 2 is sent. The rest of that packet is drained. A stomped Last or
+  Only packet still writes its MSN back. The check works on whole lines, so a
+  bad word in a part of the first or last line that holds no packet byte
+  stomps the packet too. The ECC counters count the words of every line read
+  up to and including the first failing line of the packet.
 * Draining. A packet is drained when, at the head, its queue pair is in
   error or its request's epoch differs from the queue pair's current epoch.
+  Draining wins over poison, so a poisoned packet that is due to drain sends
+  no Acknowledge and no event.
   Its tags are freed once all their lines have landed, with no staging read
   and no output, and it counts in ``CNT_DRAINED``. Packets of other queue
   pairs keep their order and are not delayed beyond the head's wait for its
@@ -309,7 +315,8 @@ synchronizer. Accesses are performed in order, one at a time.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits. Unlisted addresses read as 0 and ignore writes.
+All registers are 32 bits. Unlisted addresses and unused bits read as 0,
+and writes to them are ignored.
 Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
 
 .. list-table::
@@ -334,7 +341,7 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
    * - 0x0008
      - ``STATUS``
      - RO
-     - 1
+     - 3
      - Bit 0 ``quiet``: the quiet period after ``rst_n`` is running. Bit 1
        ``idle``: no request in the intake or being cut, and no tag
        outstanding.
@@ -342,7 +349,8 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
      - ``TAG_LIMIT``
      - RW
      - 128
-     - Bits 7:0. A write stores ``max(9, min(value, 128))``, because one
+     - Bits 7:0. A write stores ``max(9, min(value, 128))`` of the whole
+       32-bit value, because one
        unaligned 4 KB packet takes 9 tags and starts only when all have landed.
    * - 0x0010
      - ``ECC_INJECT``
@@ -351,7 +359,8 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
      - Bit 0 flips one data bit, bit 1 flips two, in the next line written to
        staging (discarded lines do not count). Bits 4:2 select the 64-bit word
        of the line. Bit 0 of the word is flipped, and bit 1 too for a double
-       error. Bits 1:0 clear when the line is written.
+       error, which wins when both bits are set. Bits 1:0 clear when the line
+       is written.
    * - 0x0014
      - ``QP_CLEAR``
      - WO
@@ -393,7 +402,7 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
      - ``CNT_DESC``
      - RC
      - 0
-     - Requests accepted.
+     - Requests accepted on ``desc_``, including those dropped.
    * - 0x0044
      - ``CNT_DESC_DROPPED``
      - RC

@@ -247,8 +247,18 @@ path has six register stages.
 
 An output beat joins the tail of one line and the head of the next, so the
 older line waits one cycle. The newest line reaches the port 6 cycles after
-its read and the held line 7, which is the bound. An RTL assertion in the
-release checks it byte by byte.
+its read and the held line 7, which is the bound. The bound counts cycles
+with ``rsp_tready`` high, from the edge at which the macros take the read
+address to the edge at which the byte is loaded into the ``rsp_`` output
+register. ``rsp_tready`` drives the output register and a one-beat skid
+register directly. The stages in front stall on the registered skid flag,
+one cycle after ``rsp_tready`` falls, because a direct stall would have to
+reach about 4,000 flops and the staging macros' controls within the port
+budget. The count therefore takes ``rsp_tready`` of the cycle before each
+step. An RTL assertion in the release checks the bound byte by byte in every
+bench run. Counted instead from the cycle after the read up to and including
+the load, one case reaches 8: a line taken by stage 1 in the very cycle in
+which back-pressure starts.
 
 Timing budgets
 --------------

@@ -1,0 +1,17 @@
+.PHONY: all model sim ci
+all: flow
+
+# MODELS
+model:
+	$(MAKE) -C model
+
+# SIMULATION
+sim:
+	$(MAKE) -C tb run
+
+# LANDING CHECKS
+ci:
+	scripts/ci.sh
+
+# FLOW
+include flow/Makefile.inc

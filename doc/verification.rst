@@ -1,0 +1,171 @@
+Verification
+============
+
+The top-level testbench drives every port of ``rre`` and checks every
+output against a reference model written from the interface specification
+alone. The model is a SystemVerilog package that sees the same port
+transfers as the block. From the accepted requests, the lines that the host
+returns, the poison marks, the register writes and the staging error
+injections, it predicts every host read (tag, address and line count), every
+response beat (data, ``rsp_tkeep``, ``rsp_tlast`` and ``rsp_stomp``), every
+error event and every register value. It keys host reads and completions by
+tag, and response packets by issue order, which keeps each queue pair in PSN
+order.
+
+Bench structure
+---------------
+
+* The host model takes host reads (with ``hrd_ready`` random where a run
+  asks for it) and answers each after a programmable round trip. Lines of
+  different tags interleave line by line in random order, and lines of one
+  tag stay in address order. Line data is a function of the host address and
+  of the number of ``clk`` resets seen, so the data of a read issued before
+  a reset never matches a read issued after it. Chosen lines carry poison.
+  Completions can come in bursts.
+* Link monitors check the valid/ready rules of every output, that no
+  transfer completes on any link while ``rst_n`` is asserted, that
+  ``reg_ack`` stays low while either reset is asserted, that no packet has an
+  idle cycle while ``rsp_tready`` is high, and that ``desc_ready`` is low
+  while ``CTRL.enable`` is 0.
+* The register master follows the ``reg_req``/``reg_ack`` rules. An access
+  with no acknowledge after 200 ``reg_clk`` cycles is reported as dropped,
+  unless a reset aborted it.
+* Resets are asserted at a random point inside a ``clk`` cycle and held for
+  the specified minimum of 20 ns unless stated otherwise. Every run starts
+  with both resets together at that length from the power-up state.
+* A watchdog ends a run that exceeds its cycle budget or sees no transfer on
+  any link for 30,000 cycles while work is outstanding.
+
+Each run ends with ``BENCH PASS`` only if every check passed. A mismatch is
+reported with ``$error`` and a ``BENCH FAIL`` line that gives the expected
+and the seen value.
+
+Runs
+----
+
+The clock period is 0.909 ns, as given to every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - ``test=workload``
+     - Aligned and unaligned READs of 4 to 64 KB over 16 queue pairs, with
+       a 1.0 us (1,100 cycle) round trip and no back-pressure. Prints
+       ``FIGURE throughput_gbps`` (payload bits over a 12,000-cycle window
+       after warm-up) and ``FIGURE packet_cycles`` (first to last beat of the
+       longest 4 KB packet, inclusive).
+     - R3
+   * - ``test=random +seed=1``, ``+seed=2``
+     - Zero-length READs alone, between longer READs of one queue pair and
+       at a tag limit of 9. PSN and MSN wrap. Random lengths from 0 to
+       20,000 bytes at unaligned addresses, round trips from 40 to 1,540
+       cycles with heavy reordering, tag limit changes in flight, extra lines
+       for a tag that has all its lines, and lines for tags that are not
+       outstanding. A zero-length READ right after a packet has left an empty
+       block. Zero-length and one-line READs of two queue pairs back to back
+       while context commands run. Phases in which the host returns every
+       line of a tag on consecutive cycles. Seed 1 uses 8 queue pairs, seed 2
+       uses 3.
+     - R4
+   * - ``test=backpressure``
+     - Random traffic with ``rsp_tready`` and ``hrd_ready`` random, long
+       response stalls, bursty completions and gaps between requests. Then a
+       one-cycle host round trip with stalls of 300 to 600 cycles in the
+       middle of packets while tags wrap, and a stall of one to three cycles
+       at every beat position of a 65-beat packet while completions arrive
+       on every cycle.
+     - R5 (offsets straddling two lines)
+   * - ``test=poison``
+     - NAK in place of an unstarted packet, drain of later packets and
+       requests while in error, the clear at ten points of the drain, a
+       poisoned Middle packet, a second poisoned request while in error, and
+       two queue pairs failing together. Other queue pairs run throughout.
+     - R9
+   * - ``test=poison_long``
+     - A request of three 4 KB packets whose first line is poisoned, with
+       the clear landing before each of its 16 later tags in turn (the host
+       holds ``hrd_ready`` low after a set number of reads). Then a 256 KB
+       READ poisoned in its first packet and cleared while hundreds of its
+       host reads are still to be issued, with other queue pairs running.
+       Nothing of the failed request may leave after its NAK, every later
+       packet is drained and counted, and a request accepted after the clear
+       is sent.
+     - R9
+   * - ``test=ecc``
+     - Single-bit errors corrected and counted, double-bit errors stomping
+       the packet at the first beat that carries the line, on first, last and
+       middle lines of First and Middle packets, through ``ECC_INJECT``.
+     -
+   * - ``test=registers``
+     - Reset values, every field, unlisted addresses, ignored address bits,
+       the ``TAG_LIMIT`` floor of 9 and ceiling of 128, the context through
+       ``CTX_CMD``, counters and their clearing, ``STATUS`` and
+       ``OUTSTANDING``, the closed intake, disabled queue pairs, and limits of
+       0 to 9 with unaligned 4 KB packets.
+     - R8
+   * - ``test=reset_traffic``
+     - ``rst_n`` alone in mid-traffic while the host keeps returning old
+       completions, checking that none lands and that ``CNT_CPL_DISCARDED``
+       matches; ``reg_rst_n`` alone in mid-traffic; both together; an access
+       in the first ``reg_clk`` cycle after each. After the second ``clk``
+       reset the host returns the old lines as late as the quiet period
+       allows.
+     - R1, R7
+   * - ``test=reset_handshake``
+     - ``reg_rst_n`` alone, ``rst_n`` alone and both together, asserted at 24
+       points spread over a register write, then a read or a write in the
+       first ``reg_clk`` cycle after the reset ends, with a check that the
+       interrupted write is never replayed. Then zero-length READs accepted
+       around the last cycle of the quiet period.
+     - R2, R7
+
+Cases from the protocol models
+------------------------------
+
+Each case that the protocol models give for the testbench is run as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Run
+   * - Clear during a long request
+     - ``test=poison_long``
+   * - Reset with completions still returning
+     - ``test=reset_traffic``, with the full round trip after the first
+       ``clk`` reset and the latest allowed return after the second
+   * - Tag limit below one packet's tags
+     - ``test=registers``
+   * - Two lines of one tag back to back
+     - ``test=random`` (both seeds), ``test=ecc`` and ``test=registers``
+   * - Zero-length request into an empty block
+     - ``test=random`` and ``test=reset_handshake``
+   * - Tag reissued while its packet is held
+     - ``test=backpressure``
+   * - Stall between a staging read and stage 1
+     - ``test=backpressure``. The data is checked byte by byte, but the bench
+       cannot see the skid buffer, so it does not check when ``cpl_tready``
+       falls.
+   * - Back-to-back short packets of one queue pair
+     - ``test=random``
+
+Limits of the bench
+-------------------
+
+* A clear is written only after the queue pair's error event has been seen,
+  and no request of that queue pair is offered while the clear is in
+  flight. The same holds for ``QP_ENABLE`` and ``CTRL``. A clear that races
+  the error itself is therefore not run.
+* Double-bit errors are placed only in First and Middle packets, and ECC
+  errors only in words that hold bytes of the packet.
+* Counters, ``STATUS``, ``OUTSTANDING`` and ``QP_ERROR`` are compared when
+  the block is idle or where their value cannot change.
+* A tag may be freed before its packet leaves the port, so the bench checks
+  only that a tag is never reissued before all its lines have landed, and
+  that the tags still waiting for lines never exceed ``TAG_LIMIT``.

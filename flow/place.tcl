@@ -1,0 +1,34 @@
+source flow/setup.tcl
+source flow/util.tcl
+
+load_stage pdn
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PORT BUFFERS
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# buffer_ports passes over inputs under case analysis, so the test pins get theirs here.
+foreach port {scan_en test_mode} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+report_stage global_place
+save_stage global_place
+
+# REPAIR
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_stage place
+save_stage place

@@ -1,0 +1,74 @@
+proc read_kit {} {
+    global tech_lef cell_lefs macro_lefs slow_libs
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib $slow_libs {
+        read_liberty $lib
+    }
+}
+
+# While the SDC is read, a query that matches nothing stops the run, so a renamed register never
+# silently drops a constraint. The tools' own scripts expect the plain commands afterwards.
+set strict_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {mode} {
+    global strict_commands
+    namespace eval ::strict {}
+    foreach command $strict_commands {
+        rename ::$command ::strict::$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [uplevel 1 [list ::strict::COMMAND {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "COMMAND $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc constraints/rre_$mode.sdc} message]
+    foreach command $strict_commands {
+        rename ::$command {}
+        rename ::strict::$command ::$command
+    }
+    if {$failed} {
+        error "constraints/rre_$mode.sdc: $message"
+    }
+}
+
+proc load_stage {stage} {
+    global build_dir
+    read_kit
+    read_db $build_dir/$stage.odb
+    read_constraints func
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb
+}
+
+proc report_stage {stage} {
+    global build_dir
+    set file $build_dir/reports/$stage.timing.txt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_wns -digits 1 >> $file
+    report_worst_slack -max -digits 1 >> $file
+    report_design_area >> $file
+    puts "$stage:"
+    report_design_area
+    report_wns -digits 1
+    report_tns -digits 1
+}
+
+proc macro_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
