@@ -22,7 +22,7 @@ step() {
 
 mkdir -p build/ci
 
-step function signoff run signoff/rre.toml --only lock,design,bench --out build/signoff/ci-function
+step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make flow-checks FLOW_THREADS=8
 step floorplan make check-floorplan check-floorplan-test FLOW_THREADS=8
 step early make early-signoff FLOW_THREADS=8
