@@ -227,6 +227,13 @@ Decisions
 * The ingress reads the landed count in one stage and writes staging in the
   next. The 128-entry count mux, the row group compare and the fan-out to
   twelve macros from the west edge do not fit one cycle at 1.1 GHz.
+* In the RTL the counts are read one stage ahead of the index stage, because
+  the count mux and the discard decision together do not fit one cycle at
+  the slow corner either. Only the write stage lands lines, so the counts
+  miss at most the line that lands at the edge of the lookup, and the landing
+  flag adds it back. The index stage then sees the count that the model's
+  index stage reads. The model keeps the single index stage, so this split
+  is covered by the testbench and not by the model.
 * The landed count is incremented at the edge of the staging write, not when
   the beat index is read. A release that sees a tag landed therefore finds
   every line written, and the hazard of a read before its write cannot arise.
@@ -314,12 +321,21 @@ it.
      - skid buffer entry
      - ``cpl_tready`` is low while the skid buffer holds two lines at the
        start of the cycle.
+   * - Ingress lookup
+     - skid head (its tag from a flop loaded at the edge before), live bit,
+       landed count and expected count of its tag (flops)
+     - lookup register {line, tag, poison, live, landed, expected} and a
+       landing flag
+     - The landing flag is set when the write stage writes the same tag in
+       this cycle. Waits while the lookup register is held.
    * - Ingress index
-     - skid head, landed count and expected count of its tag (flops)
+     - lookup register, write register
      - write register {tag, beat, line, poison}
-     - Beat is landed plus one when the write stage writes the same tag in
-       this cycle. Discarded when the tag is not outstanding or the beat is
-       not below expected. Waits while the write register is held.
+     - Beat is the looked-up landed count, plus one for the landing flag,
+       plus one when the write stage writes the same tag in this cycle (the
+       line indexed in the cycle before). Discarded when the tag was not
+       outstanding at the lookup or the beat is not below expected. Waits
+       while the write register is held.
    * - Ingress write
      - write register
      - staging {tag, beat} in group ``beat[1:0]``, landed count plus one,

@@ -58,9 +58,23 @@ module rre_ingress (
   logic         source_valid;
   logic [511:0] source_data;
   logic [7:0]   source_user;
+  logic [6:0]   source_tag;         // tag of source_user, one flop
+  logic         head_written;
+  logic         skid_read_next;
+  logic [6:0]   source_tag_next;
   logic         advance;
   logic         push;
   logic         pop;
+
+  logic         look_valid;
+  logic         look_clk;
+  logic [511:0] look_data;
+  logic [7:0]   look_user;
+  logic         look_live;
+  logic [3:0]   look_landed;
+  logic [3:0]   look_expected;
+  logic         look_landing;       // a line of the tag landed at the edge of the lookup
+  logic         move;
 
   logic         bypass;
   logic [4:0]   beat;
@@ -96,13 +110,14 @@ module rre_ingress (
   assign accept = in_valid & in_presented;
 
   // SKID BUFFER
-  // A line goes straight on to the index stage while the buffer is empty.
+  // A line goes straight on to the lookup stage while the buffer is empty.
   assign source_valid = (skid_count != 2'd0) | accept;
   assign source_data  = (skid_count != 2'd0) ? skid_data[skid_read] : in_data;
   assign source_user  = (skid_count != 2'd0) ? skid_user[skid_read] : in_user;
 
   assign do_write = wr_valid & wr_ready;
-  assign advance  = source_valid & (~wr_valid | do_write);
+  assign move     = look_valid & (~wr_valid | do_write);
+  assign advance  = source_valid & (~look_valid | move);
   assign pop      = advance & (skid_count != 2'd0);
   assign push     = accept & ~(advance & (skid_count == 2'd0));
 
@@ -150,6 +165,19 @@ module rre_ingress (
     assign skid_user[i] = user;
   end
 
+  // The tag of the next source is kept in a flop, so the count lookup does not wait for the source mux.
+  // The head entry may be the one written at this edge, and with an empty buffer the next source is
+  // the line on the port now.
+  assign skid_read_next  = skid_read ^ pop;
+  assign head_written    = accept & (skid_write == skid_read_next);
+  assign source_tag_next = (skid_count_next == 2'd0) ? cpl_tuser[6:0]
+                         : head_written              ? in_user[6:0]
+                         :                             skid_user[skid_read_next][6:0];
+
+  always_ff @(posedge clk) begin
+    source_tag <= source_tag_next;
+  end
+
   // cpl_tready leaves a flop, so it counts the line that may arrive at this edge as taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -159,13 +187,44 @@ module rre_ingress (
     end
   end
 
+  // LOOKUP STAGE
+  // The counts are read a cycle ahead of the decision. A line of the same tag that lands at the edge of the
+  // lookup is not in them yet, and only the write stage lands lines, so that is the one flag to keep.
+  assign lookup_tag = source_tag;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      look_valid <= 1'b0;
+    end else if (advance) begin
+      look_valid <= 1'b1;
+    end else if (move) begin
+      look_valid <= 1'b0;
+    end
+  end
+
+  rre_clock_gate u_look_gate (
+    .clk      (clk),
+    .enable   (advance),
+    .scan_en  (scan_en),
+    .test_mode(test_mode),
+    .gated_clk(look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_data     <= source_data;
+    look_user     <= source_user;
+    look_live     <= lookup_live;
+    look_landed   <= lookup_landed;
+    look_expected <= lookup_expected;
+    look_landing  <= do_write & (wr_line[9:3] == source_tag);
+  end
+
   // INDEX STAGE
-  // The landed count does not yet hold a line of the same tag that the write stage lands at this edge.
-  assign lookup_tag = source_user[6:0];
-  assign bypass     = wr_valid & (wr_line[9:3] == source_user[6:0]);
-  assign beat       = {1'b0, lookup_landed} + {4'd0, bypass};
-  assign discard    = quiet | ~lookup_live | (beat >= {1'b0, lookup_expected});
-  assign keep       = advance & ~discard;
+  // The write register may hold the line indexed in the cycle before, which lands at this edge.
+  assign bypass  = wr_valid & (wr_line[9:3] == look_user[6:0]);
+  assign beat    = {1'b0, look_landed} + {4'd0, look_landing} + {4'd0, bypass};
+  assign discard = quiet | ~look_live | (beat >= {1'b0, look_expected});
+  assign keep    = move & ~discard;
 
   // ERROR INJECTION
   assign inject_armed = (inject_single | inject_double) & ~inject_taken;
@@ -192,7 +251,7 @@ module rre_ingress (
 
   // WRITE STAGE
   rre_ecc_encode u_encode (
-    .data (source_data),
+    .data (look_data),
     .check(check)
   );
 
@@ -207,12 +266,12 @@ module rre_ingress (
   );
 
   always_ff @(posedge write_clk) begin
-    wr_data      <= source_data ^ inject_mask;
+    wr_data      <= look_data ^ inject_mask;
     wr_check     <= check;
-    wr_line      <= {source_user[6:0], beat[2:0]};
-    write_poison <= source_user[7];
+    wr_line      <= {look_user[6:0], beat[2:0]};
+    write_poison <= look_user[7];
     write_count  <= beat[3:0] + 4'd1;
-    write_done   <= (beat[3:0] + 4'd1) == lookup_expected;
+    write_done   <= (beat[3:0] + 4'd1) == look_expected;
   end
 
   always_ff @(posedge clk) begin
@@ -238,8 +297,14 @@ module rre_ingress (
       count_cpl_discarded <= 1'b0;
     end else begin
       count_cpl_landed    <= do_write;
-      count_cpl_discarded <= advance & discard;
+      count_cpl_discarded <= move & discard;
     end
   end
+
+`ifndef SYNTHESIS
+  // SOURCE TAG
+  assert property (@(posedge clk) disable iff (!reset_n) source_valid |-> source_tag == source_user[6:0])
+    else $error("source tag flop %0d differs from the source line's tag %0d", source_tag, source_user[6:0]);
+`endif
 
 endmodule

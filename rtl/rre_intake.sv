@@ -31,6 +31,9 @@ module rre_intake (
   logic         accept;
 
   logic         lookup_valid;
+  logic [7:0]   lookup_enables;     // of the request's group of eight queue pairs
+  logic [15:0]  lookup_epochs;
+  logic [2:0]   lookup_member;
   logic         lookup_enable;
   logic [1:0]   lookup_epoch;
   logic [1:0]   lookup_slot;
@@ -86,11 +89,17 @@ module rre_intake (
     end
   end
 
+  // The bits of the request's group are sampled at the edge after acceptance, and its own bits are
+  // picked from them in the next cycle, which splits the 256-way mux over two cycles.
   always_ff @(posedge clk) begin
-    lookup_enable <= qp_enable[in_data[7:0]];
-    lookup_epoch  <= qp_epoch[2*in_data[7:0] +: 2];
-    lookup_slot   <= write_pointer[1:0];
+    lookup_enables <= qp_enable[8*in_data[7:3] +: 8];
+    lookup_epochs  <= qp_epoch[16*in_data[7:3] +: 16];
+    lookup_member  <= in_data[2:0];
+    lookup_slot    <= write_pointer[1:0];
   end
+
+  assign lookup_enable = lookup_enables[lookup_member];
+  assign lookup_epoch  = lookup_epochs[2*lookup_member +: 2];
 
   // QUEUE
   // The payload is written at acceptance and the flags one cycle later, when the lookup is back.

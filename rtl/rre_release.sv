@@ -175,6 +175,9 @@ module rre_release #(
   logic [7:0]   single_next;
   logic [7:0]   uncorrectable_next;
   logic         final_line;
+  logic         correct_fresh;           // at_correct took its slot at the last edge
+  logic [7:0]   correct_single_words;
+  logic [7:0]   correct_uncorrectable_words;
   logic         failing;
   logic         failing_base;
   logic         counted;
@@ -558,8 +561,9 @@ module rre_release #(
   end
 
   // STAGE 3, CORRECTION
-  // Words of a line after the packet's first uncorrectable line are not
-  // counted, because the rest of that packet is drained.
+  // The decoder flags of each word are registered with the corrected line, and the packet's failing
+  // flag follows from them in the next cycle. Words of a line after the packet's first uncorrectable
+  // line are not counted, because the rest of that packet is drained.
   rre_ecc_decode u_decode (
     .data         (rd_data),
     .check        (rd_check),
@@ -568,17 +572,7 @@ module rre_release #(
     .uncorrectable(uncorrectable_next)
   );
 
-  assign final_line   = at_final.valid && at_final.has_line;
-  assign failing_base = at_final.first ? 1'b0 : failing;
-  assign counted      = advance && final_line && !failing_base;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      failing <= 1'b0;
-    end else if (advance && at_final.valid) begin
-      failing <= failing_base || (final_line && uncorrectable_next != 8'h00);
-    end
-  end
+  assign final_line = at_final.valid && at_final.has_line;
 
   rre_clock_gate u_corrected_gate (
     .clk      (clk),
@@ -594,25 +588,40 @@ module rre_release #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      at_correct.valid    <= 1'b0;
-      single_words        <= 8'h00;
-      uncorrectable_words <= 8'h00;
+      at_correct.valid <= 1'b0;
+      correct_fresh    <= 1'b0;
     end else begin
       if (advance) begin
         at_correct.valid <= at_final.valid;
       end
-      single_words        <= counted ? single_next : 8'h00;
-      uncorrectable_words <= counted ? uncorrectable_next : 8'h00;
+      correct_fresh <= advance && at_final.valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       at_correct[$bits(slot_t)-2:0] <= at_final[$bits(slot_t)-2:0];
-      correct_uncorrectable         <= final_line && uncorrectable_next != 8'h00;
+      correct_single_words          <= final_line ? single_next : 8'h00;
+      correct_uncorrectable_words   <= final_line ? uncorrectable_next : 8'h00;
       correct_amount                <= bank_amount[at_final.bank];
     end
   end
+
+  // PACKET FAILING
+  assign correct_uncorrectable = correct_uncorrectable_words != 8'h00;
+  assign failing_base          = at_correct.first ? 1'b0 : failing;
+  assign counted               = correct_fresh && !failing_base;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      failing <= 1'b0;
+    end else if (correct_fresh) begin
+      failing <= failing_base || correct_uncorrectable;
+    end
+  end
+
+  assign single_words        = counted ? correct_single_words : 8'h00;
+  assign uncorrectable_words = counted ? correct_uncorrectable_words : 8'h00;
 
   assign ecc_error_valid = uncorrectable_words != 8'h00;
   assign ecc_error_qp    = bank_qp[at_correct.bank];

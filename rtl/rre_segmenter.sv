@@ -42,7 +42,9 @@ module rre_segmenter #(
   logic [7:0]   qp;
   logic [1:0]   epoch;
   logic [23:0]  psn;
+  logic [23:0]  psn_next;
   logic [31:0]  bytes_left;
+  logic [31:12] bytes_left_next;
   logic [51:0]  page;                      // address bits 63:12 of the packet start
   logic [51:0]  page_next;
   logic [11:0]  offset;                    // address bits 11:0, the same for every packet
@@ -104,29 +106,32 @@ module rre_segmenter #(
 
   always_ff @(posedge clk) begin
     if (request_pop) begin
-      qp           <= request_data[7:0];
-      psn          <= request_data[31:8];
-      page         <= request_data[95:44];
-      offset       <= request_data[43:32];
-      bytes_left   <= request_data[127:96];
-      epoch        <= request_epoch;
-      first_packet <= 1'b1;
+      qp                <= request_data[7:0];
+      psn               <= request_data[31:8];
+      page              <= request_data[95:44];
+      offset            <= request_data[43:32];
+      bytes_left        <= request_data[127:96];
+      epoch             <= request_epoch;
+      first_packet      <= 1'b1;
     end else if (issue & last_tag) begin
-      psn          <= psn + 24'd1;
-      page         <= page_next;
-      bytes_left   <= bytes_left - 32'(PACKET_BYTES);
-      first_packet <= 1'b0;
+      psn               <= psn_next;
+      page              <= page_next;
+      bytes_left[31:12] <= bytes_left_next;
+      first_packet      <= 1'b0;
     end
   end
 
   // PACKET SETUP
+  // The values of the next packet are ready before its first issue, so hrd_ready only selects them.
   always_ff @(posedge clk) begin
     if (setup) begin
-      packet_bytes <= fits ? bytes_left[12:0] : PACKET_BYTES;
-      last_packet  <= fits;
-      zero         <= bytes_left == 32'd0;
-      final_line   <= 7'(({1'b0, offset} + (fits ? bytes_left[12:0] : PACKET_BYTES) - 13'd1) >> 6);
-      page_next    <= page + 52'd1;
+      packet_bytes    <= fits ? bytes_left[12:0] : PACKET_BYTES;
+      last_packet     <= fits;
+      zero            <= bytes_left == 32'd0;
+      final_line      <= 7'(({1'b0, offset} + (fits ? bytes_left[12:0] : PACKET_BYTES) - 13'd1) >> 6);
+      page_next       <= page + 52'd1;
+      psn_next        <= psn + 24'd1;
+      bytes_left_next <= bytes_left[31:12] - 20'd1;
     end
   end
 
@@ -176,7 +181,11 @@ module rre_segmenter #(
       if (issue) begin
         tail <= (tail == 7'(TAGS - 1)) ? 7'd0 : tail + 7'd1;
       end
-      outstanding <= outstanding + {7'd0, issue} - {7'd0, tag_freed};
+      if (issue & ~tag_freed) begin
+        outstanding <= outstanding + 8'd1;
+      end else if (~issue & tag_freed) begin
+        outstanding <= outstanding - 8'd1;
+      end
     end
   end
 

@@ -45,6 +45,10 @@ module rre_tag_state #(
 
   logic [7:0] scan_pending;              // tags issued and not yet scanned
   logic [6:0] scan;
+  logic [6:0] scan_ahead;                // the tag after scan
+  logic       scan_done;                 // flags of tag scan, read in the cycle before
+  logic       scan_last;
+  logic       scan_poison;
   logic       scan_step;
   logic [6:0] packet_start;
   logic [3:0] packet_tags;
@@ -109,27 +113,52 @@ module rre_tag_state #(
 
   // PACKET SCAN
   // The scan walks the issued tags in order, one a cycle, and stops at a tag with lines still to land.
-  assign scan_step = (scan_pending != 8'd0) & done[scan] & (queue_count != 2'(PACKETS));
-  assign push      = scan_step & last[scan];
+  // The flags of the tag are read into flops and used in the next cycle, and a step reads those of the
+  // tag after it. A tag stays done until it is reissued, which is after its packet has left, so a read
+  // a cycle old is safe.
+  assign scan_step = scan_done & (queue_count != 2'(PACKETS));
+  assign push      = scan_step & scan_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      scan_done <= 1'b0;
+    end else if (scan_step) begin
+      scan_done <= (scan_pending > 8'd1) & done[scan_ahead];
+    end else begin
+      scan_done <= (scan_pending != 8'd0) & done[scan];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_step) begin
+      scan_last   <= last[scan_ahead];
+      scan_poison <= poison[scan_ahead];
+    end else begin
+      scan_last   <= last[scan];
+      scan_poison <= poison[scan];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       scan_pending  <= 8'd0;
       scan          <= 7'd0;
+      scan_ahead    <= 7'd1;
       packet_start  <= 7'd0;
       packet_tags   <= 4'd0;
       packet_poison <= 1'b0;
     end else begin
       scan_pending <= scan_pending + {7'd0, issue_valid} - {7'd0, scan_step};
       if (scan_step) begin
-        scan <= (scan == 7'(TAGS - 1)) ? 7'd0 : scan + 7'd1;
-        if (last[scan]) begin
-          packet_start  <= (scan == 7'(TAGS - 1)) ? 7'd0 : scan + 7'd1;
+        scan       <= scan_ahead;
+        scan_ahead <= (scan_ahead == 7'(TAGS - 1)) ? 7'd0 : scan_ahead + 7'd1;
+        if (scan_last) begin
+          packet_start  <= scan_ahead;
           packet_tags   <= 4'd0;
           packet_poison <= 1'b0;
         end else begin
           packet_tags   <= packet_tags + 4'd1;
-          packet_poison <= packet_poison | poison[scan];
+          packet_poison <= packet_poison | scan_poison;
         end
       end
     end
@@ -157,7 +186,7 @@ module rre_tag_state #(
       if (push & (queue_write == 1'(i))) begin
         queue_start[i]  <= packet_start;
         queue_tags[i]   <= packet_tags + 4'd1;
-        queue_poison[i] <= packet_poison | poison[scan];
+        queue_poison[i] <= packet_poison | scan_poison;
       end
     end
   end
