@@ -15,3 +15,6 @@ ci:
 
 # FLOW
 include flow/Makefile.inc
+
+# OWN CHECKS
+include flow/checks.mk
