@@ -67,7 +67,9 @@
       "+test=ecc",
       "+test=registers",
       "+test=reset_traffic",
-      "+test=reset_handshake"
+      "+test=reset_handshake",
+      "+test=short_packets",
+      "+test=tags"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,10 +21,14 @@ Bench structure
   tag stay in address order. Line data is a function of the host address and
   of the number of ``clk`` resets seen, so the data of a read issued before
   a reset never matches a read issued after it. Chosen lines carry poison.
-  Completions can come in bursts.
+  Completions can come in bursts. Where a run asks for it, ``hrd_ready``
+  rises only in the cycle after ``hrd_valid`` is seen, as a sink may do on a
+  valid/ready link, so a block that waits for ready before raising valid
+  hangs.
 * Link monitors check the valid/ready rules of every output, that no
   transfer completes on any link while ``rst_n`` is asserted, that
-  ``reg_ack`` stays low while either reset is asserted, that no packet has an
+  ``reg_ack`` stays low while either reset is asserted and for the first two
+  ``reg_clk`` edges after it ends, that no packet has an
   idle cycle while ``rsp_tready`` is high, and that ``desc_ready`` is low
   while ``CTRL.enable`` is 0.
 * The register master follows the ``reg_req``/``reg_ack`` rules. An access
@@ -122,6 +126,25 @@ The clock period is 0.909 ns, as given to every run.
        interrupted write is never replayed. Then zero-length READs accepted
        around the last cycle of the quiet period.
      - R2, R7
+   * - ``test=short_packets``
+     - Zero-length READs and READs of up to 151 bytes over six queue pairs
+       back to back, with ``rsp_tready`` high 60 % of cycles and a host that
+       raises ``hrd_ready`` only after ``hrd_valid``. Meanwhile 60
+       ``CTX_CMD`` reads of busy and idle queue pairs and 20 ``CTX_CMD``
+       writes of idle ones, each checked by reading it back. The written
+       queue pairs are then enabled, and their packets must carry the MSN
+       that was written. Then zero-length READs between READs of 9 and 20 KB
+       while ``hrd_ready`` is held low for 300 to 600 cycles.
+     -
+   * - ``test=tags``
+     - ``rst_n`` with about 100 tags waiting for lines, then one line for
+       every tag number after the quiet period, all of which must be
+       discarded and counted. Five walks through every tag number at limits of
+       9 to 24, with stray lines for tags outside the outstanding window and
+       extra lines for tags that have all their lines. Then errors on 22
+       queue pairs spread over all 256, cleared in three rounds, with every
+       ``QP_ERROR`` word read after each clear.
+     - R1
 
 Cases from the protocol models
 ------------------------------
@@ -153,7 +176,7 @@ follows.
        cannot see the skid buffer, so it does not check when ``cpl_tready``
        falls.
    * - Back-to-back short packets of one queue pair
-     - ``test=random``
+     - ``test=random`` and ``test=short_packets``
 
 Limits of the bench
 -------------------

@@ -42,6 +42,7 @@ module rre_host_model (
   int allow = 0;
   int read_budget = -1;                  // host reads still taken, -1 for no bound
   bit late_old = 0;                      // after rst_n, old reads answer as late as allowed
+  bit ready_waits = 0;                   // hrd_ready rises only after hrd_valid is seen
 
   int poison_lines[longint unsigned];    // line address, number of reads to poison
 
@@ -146,7 +147,8 @@ module rre_host_model (
       if (read_budget > 0)
         read_budget--;
     end
-    hrd_ready <= $urandom_range(99) < ready_percent && read_budget != 0;
+    hrd_ready <= $urandom_range(99) < ready_percent && read_budget != 0 &&
+                 (!ready_waits || (hrd_valid && !hrd_ready));
   end
 
   // COMPLETIONS

@@ -352,6 +352,14 @@ package rre_ref_model;
     return 0;
   endfunction
 
+  // Tags taken by the packets not yet sent or drained, which sit just behind next_tag.
+  function automatic int tags_held();
+    int count = 0;
+    foreach (packets[p])
+      count += packets[p].reads > 0 ? packets[p].reads : 1;
+    return count;
+  endfunction
+
   // RELEASE
   function automatic bit packet_landed(int p);
     for (int r = packets[p].first_read; r < packets[p].first_read + packets[p].reads; r++)

@@ -314,12 +314,18 @@ module rre_tb;
 
   // REGISTER PORT MONITOR
   logic previous_ack = 0;
+  int reg_edges_out_of_reset = 0;
 
+  // Two reg_clk edges after either reset ends the synchronizers still hold the handshake.
   always @(posedge reg_clk) begin
     if (started) begin
+      reg_edges_out_of_reset = (!rst_n || !reg_rst_n) ? 0 : reg_edges_out_of_reset + 1;
       if (reg_ack) begin
         if (!rst_n || !reg_rst_n)
           fail("reg_ack high while a reset is asserted");
+        else if (reg_edges_out_of_reset <= 2)
+          fail($sformatf("reg_ack at reg_clk edge %0d after a reset ended, expected low for at least 2 edges",
+                         reg_edges_out_of_reset));
         else if (!reg_req)
           fail($sformatf("reg_ack with no access pending (last address %h)", reg_addr));
         else if (previous_ack)
@@ -512,7 +518,7 @@ module rre_tb;
   int generate_first_qp = 0;
   int generate_qps = 16;
   int generate_depth = 2;
-  int generate_mode = 0;                       // 0 workload, 1 random lengths
+  int generate_mode = 0;                       // 0 workload, 1 random, 2 long, 3 short, 4 up to 1500 bytes
   bit qp_paused[256];
 
   initial begin
@@ -528,8 +534,12 @@ module rre_tb;
               send_read(qp, random_addr(0), 4096 + $urandom_range(61440));
           end else if (generate_mode == 1) begin
             send_read(qp, random_addr($urandom_range(3) == 0), random_length());
-          end else begin
+          end else if (generate_mode == 2) begin
             send_read(qp, random_addr($urandom_range(1)), 4096 + $urandom_range(12288));
+          end else if (generate_mode == 3) begin
+            send_read(qp, random_addr(0), $urandom_range(2) == 0 ? 0 : 1 + $urandom_range(150));
+          end else begin
+            send_read(qp, random_addr(0), $urandom_range(7) == 0 ? 0 : 1 + $urandom_range(1500));
           end
         end
       end
@@ -1247,6 +1257,198 @@ module rre_tb;
     check_idle_registers();
   endtask
 
+  // TEST: SHORT PACKETS AND CONTEXT COMMANDS
+  task automatic check_context(input int qp, input bit with_msn);
+    reg_write(ADDR_CTX_QP, qp);
+    reg_write(ADDR_CTX_CMD, 1);
+    reg_expect(ADDR_CTX_DEST_QP, rre_ref_model::context_dest[qp]);
+    reg_expect(ADDR_CTX_PKEY, rre_ref_model::context_pkey[qp]);
+    if (with_msn)
+      reg_expect(ADDR_CTX_MSN, rre_ref_model::context_msn[qp]);
+  endtask
+
+  task automatic test_short_packets();
+    int active = 6;
+    int commands = 0;
+    bit done = 0;
+    host.round_trip = 6;
+    host.jitter = 20;
+    host.pick_window = 8;
+    host.ready_waits = 1;
+    rsp_ready_percent = 60;
+    stall_limit = 4000;
+    start_block(0, active);
+    for (int q = active; q < 2 * active; q++)
+      program_context(q, 24'($urandom()));
+    while (rre_ref_model::quiet())
+      @(posedge clk);
+
+    // short packets of several queue pairs back to back while context commands run
+    generate_mode = 3;
+    generate_qps = active;
+    generate_depth = 4;
+    generate_on = 1;
+    wait_cycles(200);
+    for (int i = 0; i < 60; i++) begin
+      int spare = active + $urandom_range(active - 1);
+      int qp = $urandom_range(2 * active - 1);
+      if (i % 3 == 0) begin
+        reg_write(ADDR_CTX_QP, spare);
+        reg_write(ADDR_CTX_DEST_QP, $urandom());
+        reg_write(ADDR_CTX_PKEY, $urandom());
+        reg_write(ADDR_CTX_MSN, $urandom());
+        reg_write(ADDR_CTX_CMD, 2);
+        check_context(spare, 1);
+      end
+      check_context(qp, qp >= active);
+      commands++;
+    end
+    generate_on = 0;
+    wait_idle();
+    check_counters();
+
+    // the queue pairs written under traffic carry their new MSN
+    enable_qps(active, active);
+    generate_first_qp = 0;
+    generate_qps = 2 * active;
+    generate_on = 1;
+    wait_cycles(3000);
+    generate_on = 0;
+    wait_idle();
+
+    // zero-length and long READs while hrd_ready stays low for long stretches
+    host.ready_waits = 0;
+    for (int i = 0; i < 6; i++) begin
+      host.ready_percent = 0;
+      send_read(i % 4, random_addr(0), 20000);
+      send_read((i + 1) % 4, random_addr(0), 0);
+      send_read((i + 2) % 4, random_addr(1), 0);
+      send_read((i + 3) % 4, random_addr(0), 9000);
+      send_read(i % 4, random_addr(0), 0);
+      wait_cycles(300 + $urandom_range(300));
+      host.ready_percent = 10;
+      wait_cycles(300);
+      host.ready_waits = i % 2;
+      host.ready_percent = 100;
+    end
+    wait_idle();
+    check_counters();
+    check_idle_registers();
+    $display("context commands under traffic: %0d", commands);
+  endtask
+
+  // TEST: TAGS, STRAY LINES AND ERROR BITS OF MANY QUEUE PAIRS
+  // Picks a tag at least 16 tags ahead of the next one to cut and 32 or more outside the window behind it.
+  // The window is the larger of the limit and the tags held by unsent packets, because reads issued
+  // before a lower limit stay outstanding until their packets leave. With no room, no stray is sent.
+  function automatic bit stray_tag(input int limit, output bit [6:0] tag);
+    int window = rre_ref_model::tags_held();
+    if (window < limit)
+      window = limit;
+    if (window > TAGS - 48)
+      return 0;
+    tag = 7'(rre_ref_model::next_tag + 16 + $urandom_range(TAGS - window - 48));
+    return 1;
+  endfunction
+
+  task automatic send_all_strays();
+    for (int t = 0; t < TAGS; t++)
+      host.send_stray(7'(t), t % 5 == 0);
+    while (!host.idle())
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  task automatic test_tags();
+    int error_qps[22] = '{0, 1, 15, 16, 17, 31, 32, 63, 64, 100, 127, 128, 135, 136, 137, 159, 160,
+                          200, 223, 224, 254, 255};
+    int limits[4] = '{16, 9, 24, 12};
+    bit [31:0] ready;
+
+    host.round_trip = 1100;
+    host.pick_window = 16;
+    start_block(0, 8);
+    foreach (error_qps[i])
+      if (error_qps[i] >= 8)
+        program_context(error_qps[i], 24'($urandom()));
+    foreach (error_qps[i])
+      enable_qps(error_qps[i], 1);
+
+    // rst_n with about a hundred tags outstanding, then lines for every tag after the quiet period
+    generate_mode = 0;
+    generate_qps = 8;
+    generate_on = 1;
+    while (rre_ref_model::unlanded_reads() < 100)
+      @(posedge clk);
+    generate_on = 0;
+    $display("rst_n with %0d tags waiting for lines", rre_ref_model::unlanded_reads());
+    pulse_reset(1, 0);
+    flush_descriptors();
+    while (cycle - rre_ref_model::release_cycle < QUIET_CYCLES + 20)
+      @(posedge clk);
+    send_all_strays();
+    reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_DISCARDED);
+    reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_LANDED);
+    reg_expect(ADDR_OUTSTANDING, 0);
+    send_all_strays();
+    start_block(0, 8);
+    foreach (error_qps[i])
+      enable_qps(error_qps[i], 1);
+
+    // every tag number several times, with stray lines around the window
+    host.round_trip = 30;
+    host.jitter = 200;
+    host.excess_permille = 150;
+    generate_mode = 4;
+    generate_on = 1;
+    foreach (limits[n]) begin
+      longint reads_before = rre_ref_model::counters[CNT_HOST_READS];
+      reg_write(ADDR_TAG_LIMIT, limits[n]);
+      while (rre_ref_model::counters[CNT_HOST_READS] - reads_before < 160) begin
+        bit [6:0] tag;
+        wait_cycles(3 + $urandom_range(20));
+        if (stray_tag(limits[n], tag))
+          host.send_stray(tag, $urandom_range(1));
+      end
+    end
+    generate_on = 0;
+    wait_idle();
+    send_all_strays();
+    host.excess_permille = 0;
+    reg_write(ADDR_TAG_LIMIT, 128);
+    check_counters();
+    check_idle_registers();
+
+    // error bits spread over all queue pairs, then clears of some while others stay in error
+    host.round_trip = 100;
+    host.jitter = 50;
+    foreach (error_qps[i]) begin
+      longint unsigned addr = poison_addr(1);
+      host.poison_lines[addr] = 1;
+      send_read(error_qps[i], addr, 64);
+    end
+    foreach (error_qps[i])
+      wait_event(error_qps[i], 1);
+    wait_idle();
+    for (int n = 0; n < 8; n++)
+      reg_expect_model(ADDR_QP_ERROR + 16'(4 * n));
+    for (int round = 0; round < 3; round++) begin
+      foreach (error_qps[i])
+        if (i % 3 == round) begin
+          clear_qp(error_qps[i]);
+          for (int n = 0; n < 8; n++)
+            reg_expect_model(ADDR_QP_ERROR + 16'(4 * n));
+        end
+      foreach (error_qps[i])
+        send_read(error_qps[i], random_addr(0), 100 + $urandom_range(300));
+      wait_idle();
+      check_counters();
+    end
+    for (int n = 0; n < 8; n++)
+      reg_expect(ADDR_QP_ERROR + 16'(4 * n), 0);
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1271,6 +1473,8 @@ module rre_tb;
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
       "reset_handshake": test_reset_handshake();
+      "short_packets": test_short_packets();
+      "tags": test_tags();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
