@@ -1,6 +1,6 @@
 FLOW_DIR ?= build/flow
 
-.PHONY: checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test
+.PHONY: placement-png checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test
 
 checks: four-state-sim cell-mix
 checks-test: four-state-sim-test cell-mix-test flow-checks-test
@@ -22,3 +22,10 @@ cell-mix-test:
 # FLOW CHECK CASES
 flow-checks-test: $(FLOW_DIR)/place.odb
 	tests/flow_checks_cases.sh
+
+# PLACEMENT PICTURE
+placement-png: $(FLOW_DIR)/place.odb flow/placement_png.py
+	echo "read_db $(FLOW_DIR)/place.odb; write_def $(FLOW_DIR)/place.def; exit" > $(FLOW_DIR)/write_def.tcl
+	openroad -no_init -exit $(FLOW_DIR)/write_def.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(FLOW_DIR)/place.def -rd out=$(FLOW_DIR)/reports/placement.png \
+	  -rd lef_dir=$(FLOW_HOME)/platforms/asap7/lef -r flow/placement_png.py

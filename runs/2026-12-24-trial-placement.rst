@@ -71,3 +71,51 @@ precomputed tag, the per-word ECC flags are registered ahead of the failing
 flag, the segmenter precomputes its PSN and byte count, the tag state scan
 reads its flags a cycle ahead, and the intake looks up its group of eight
 queue pairs first. Run ``trial-2`` places the changed RTL.
+
+Run trial-2
+-----------
+
+The changed RTL grew to 61,363 cells (12,798 flops, 29 clock gates, 6.9%
+SLVT) and the same core of 336.96 x 198.72 um. Detailed placement first
+failed on one register (``DPL-0036`` on ``u_regs.error_word[15]_reg``), which
+global placement had left in a pocket between macro halos. The legalizer's
+search was widened to 2,000 sites and 400 rows in every stage that
+legalizes, and placement was resumed from the saved global placement.
+
+::
+
+   wns max -42.0
+   tns max -197.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - trial-1 (ps)
+     - trial-2 (ps)
+   * - Ingress index stage
+     - -189.2
+     - -9.2 (``skid_empty`` to ``source_tag``)
+   * - Release failing flag
+     - -99.3
+     - met
+   * - ``hrd_ready`` to segmenter
+     - -24.8
+     - -2.3
+   * - Tag state scan
+     - -13.5
+     - -42.0 (``queue_count`` to ``scan_last``)
+   * - Register read data
+     - met
+     - -22.0
+
+The worst slack is now inside the -45 ps bar for the trial netlist. The
+remaining misses are the tag state's scan of the next packet and the register
+read mux, both a few gates over. The picture (``runs/trial-2-placement.png``,
+drawn from the placed DEF by ``make placement-png``) shows the five macro
+columns flush with the north edge, logic in the three channels, the west and
+east regions, and the empty keep-out at the southeast corner.
+
+Not done in this run: global routing of the trial-2 placement. A congestion
+map was started and had not finished when this record was written, so R6
+rests on the ``backend-1`` global route of the trial-1 placement.

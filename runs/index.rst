@@ -1,0 +1,75 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at SS unless noted,
+in ps, with 5% OCV and 27 ps uncertainty. Area is the design area reported by
+OpenROAD (cells and macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 11 11 14 12 8 18
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold (SS / FF)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``trial-1``
+     - placement
+     - -189.2
+     - -2,163.5
+     - not timed
+     - not routed
+     - 
+     - 35,763
+   * - ``trial-2``
+     - placement
+     - -42.0
+     - -197.6
+     - not timed
+     - not routed
+     - 
+     - 35,821
+   * - ``backend-1``
+     - global route, stopped
+     - -1,227
+     - -207,597
+     - +30.3 / +8.4
+     - 6 (M6)
+     - 
+     - 37,419 after the tree
+
+Records:
+
+* ``trial-1`` and ``trial-2``: :doc:`2026-12-24-trial-placement`
+* ``backend-1``: :doc:`2026-12-24-backend-first-pass`
+
+Sign-off runs of the function group (``signoff run --only
+lock,design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Throughput
+     - 4 KB packet
+     - Mutant survivors
+   * - ``bench1`` (lock, design, bench)
+     - PARTIAL, all passed
+     - 432.9 Gb/s
+     - 65 cycles
+     - not run
+   * - ``mut1`` (coverage, mutants)
+     - PARTIAL, all passed
+     - 
+     - 
+     - 10
+   * - ``function2``
+     - PARTIAL, all passed
+     - 422.5 Gb/s
+     - 65 cycles
+     - 6
