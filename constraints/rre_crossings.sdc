@@ -1,31 +1,36 @@
 # CROSSING REGISTERS
-set port_side [get_pins {u_reg_port.*/CLK}]
-set core_side [get_pins {u_regs.*/CLK}]
+# The clock gates in u_regs match the register pattern too. A bound that starts on a gate's clock pin
+# stops the clock there, so only register clock pins are taken.
+set port_side [get_pins -filter is_register_clock {u_reg_port.*/CLK}]
+set core_side [get_pins -filter is_register_clock {u_regs.*/CLK}]
 set resets [get_ports {rst_n reg_rst_n}]
-set handshake_outputs {desc_ready cpl_tready hrd_valid rsp_tvalid err_valid reg_ack}
+set handshake_outputs [get_ports {desc_ready cpl_tready hrd_valid rsp_tvalid err_valid reg_ack}]
 
-# The force-low gate of each output sits behind the port buffers, and each reset may be buffered on its way there.
-proc past_buffers {net direction} {
-    set found [list $net]
-    while {1} {
-        set pins [get_pins -quiet -of_objects [get_nets $net] -filter "direction == [expr {$direction eq {up} ? {output} : {input}}]"]
-        set buffers [lsearch -all -inline -glob [lmap pin $pins {get_property [get_cells -of_objects $pin] ref_name}] BUF*]
-        if {![llength $buffers] || [llength $pins] != 1} { return $found }
-        set next [get_pins -of_objects [get_cells -of_objects $pins] -filter "direction == [expr {$direction eq {up} ? {input} : {output}}]"]
-        set net [get_full_name [get_nets -of_objects $next]]
-        lappend found $net
-    }
-}
-set reset_nets [concat [past_buffers rst_n down] [past_buffers reg_rst_n down]]
+# FORCE-LOW GATES
+# The force-low gate of each output is the first cell behind its port buffers, and its reset pin is the
+# input that a reset port reaches. Placement buffers both paths, so the gates are found by tracing, and
+# an output without such a pin stops the read rather than dropping its bound.
+set reset_names [lmap port $resets {get_full_name $port}]
 set force_low {}
 foreach output $handshake_outputs {
-    set net [lindex [past_buffers $output up] end]
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    if {![llength $driver]} continue
-    set gate [get_cells -of_objects $driver]
-    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-        if {[get_full_name [get_nets -of_objects $pin]] in $reset_nets} { lappend force_low $pin }
+    set driver [get_pins -of_objects [get_nets [get_full_name $output]] -filter "direction == output"]
+    while {[get_property [get_cells -of_objects $driver] is_buffer]} {
+        set buffer_input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        set driver [get_pins -of_objects [get_nets -of_objects $buffer_input] -filter "direction == output"]
     }
+    set reset_pins {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+        foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs all] {
+            if {[get_full_name $start] in $reset_names} {
+                lappend reset_pins $pin
+                break
+            }
+        }
+    }
+    if {![llength $reset_pins]} {
+        error "no reset reaches the force-low gate of [get_full_name $output]"
+    }
+    lappend force_low {*}$reset_pins
 }
 
 # REGISTER HANDSHAKE

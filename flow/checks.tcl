@@ -3,19 +3,63 @@ source flow/util.tcl
 
 set stage place
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+set mode func
+if {[info exists ::env(CHECK_MODE)]} { set mode $::env(CHECK_MODE) }
 set failures {}
 
-# CONSTRAINTS
-# Both modes are read with strict queries; the placed design is then judged in the functional one.
-read_kit
+# KIT
+# The kit's clock gates give their CLK to GCLK fall arc a condition on ENA and SE. Once scan_en holds SE
+# high, the timer takes that condition as met and drops the unconditioned rise arc beside it, so no rising
+# edge passes a gate in shift mode. The flop libraries are read with that condition removed.
+file mkdir $build_dir/liberty
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $slow_libs {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        set gates [regexp -all {clock_gating_integrated_cell} $text]
+        set removed [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+        if {$removed != $gates} {
+            error "[file tail $lib]: $removed gate arc conditions removed for $gates clock gates"
+        }
+        set lib $build_dir/liberty/[file tail $lib]
+        set file [open $lib w]
+        puts -nonewline $file $text
+        close $file
+    }
+    read_liberty $lib
+}
 read_db $build_dir/$stage.odb
-read_constraints shift
-read_constraints func
+
+# CONSTRAINTS
+# Each mode is checked in a run of its own, because a delay or case value left over from another mode
+# would hide one that this mode lacks. A list that reaches a constraint empty, or a start point that
+# cannot start a path, only warns, so those warnings are failures here. A bound that ends on an inner
+# pin (STA-1551) is meant and stays allowed.
+sta::redirect_string_begin
+set read_failed [catch {read_constraints $mode} read_error]
+set read_messages [sta::redirect_string_end]
+puts -nonewline $read_messages
+if {$read_failed} {
+    error $read_error
+}
+set unmatched [regexp -all -line -inline {^.*STA-(0473|1554|1555).*$} $read_messages]
+if {[llength $unmatched]} {
+    lappend failures "[expr {[llength $unmatched] / 2}] constraints of $mode mode match no valid object"
+}
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-puts "checks: [clock format [clock seconds] -format %T] timing setup"
-set report $build_dir/reports/check_setup.txt
+# TIMING SETUP
+# Shift mode is judged before the chains are stitched. Each SI pin then loops from its own flop, which is
+# a real path once scan_en is high, so every endpoint, clock and port delay is held as in functional mode.
+# Only the chains are left to the scan stage: scan_in drives nothing yet and scan_out is still tied low.
+puts "checks: [clock format [clock seconds] -format %T] timing setup, $mode mode"
+set report $build_dir/reports/check_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks -multiple_clock -no_output_delay > $report
 set file [open $report]
 set unconstrained [read $file]
@@ -25,83 +69,88 @@ if {[string trim $unconstrained] ne ""} {
     lappend failures "timing setup is incomplete"
 }
 
-# Every path between the two clocks must be held by a crossing bound, never timed edge to edge.
+# CROSSINGS
+# Every path between the two clocks must be held by a crossing bound. A path that is timed edge to edge
+# instead falls in the path group of its capture clock.
 foreach {from to} {reg_clk clk clk reg_clk} {
-    with_output_to_variable crossing { report_checks -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1 }
-    if {[regexp {Path Group: (\S+)} $crossing -> group] && $group ne "path"} {
-        puts $crossing
+    set timed [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_group $to -path_delay min_max -group_path_count 1]
+    if {[llength $timed]} {
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_group $to -path_delay min_max
         lappend failures "a $from to $to path has no crossing bound"
     }
 }
 
-# MACROS
-puts "checks: [clock format [clock seconds] -format %T] macros"
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set macros [macro_instances]
-if {[llength $macros] != 14} {
-    lappend failures "[llength $macros] macros, 14 expected"
-}
-foreach inst $macros {
-    set name [$inst getName]
-    set box [$inst getBBox]
-    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-        lappend failures "$name is not fixed"
+# The layout is judged once, in the functional run.
+if {$mode eq "func"} {
+    # MACROS
+    puts "checks: [clock format [clock seconds] -format %T] macros"
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros [macro_instances]
+    if {[llength $macros] != 14} {
+        lappend failures "[llength $macros] macros, 14 expected"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
-        lappend failures "$name is placed [$inst getOrient]"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend failures "$name lies outside the core"
-    }
-    foreach other $macros {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            lappend failures "$name overlaps [$other getName]"
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend failures "$name is not fixed"
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend failures "$name is placed [$inst getOrient]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend failures "$name lies outside the core"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend failures "$name overlaps [$other getName]"
+            }
         }
     }
-}
 
-# PLACEMENT
-puts "checks: [clock format [clock seconds] -format %T] placement"
-with_output_to_variable placement { check_placement -verbose }
-if {[regexp {ERROR|violation} $placement]} {
-    puts $placement
-    lappend failures "placement is not legal"
-}
+    # PLACEMENT
+    puts "checks: [clock format [clock seconds] -format %T] placement"
+    with_output_to_variable placement { check_placement -verbose }
+    if {[regexp {ERROR|violation} $placement]} {
+        puts $placement
+        lappend failures "placement is not legal"
+    }
 
-# SUPPLY PINS
-puts "checks: [clock format [clock seconds] -format %T] supply"
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type ni {POWER GROUND}} continue
-        set net [$iterm getNet]
-        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-        if {$net eq "NULL" || [$net getName] ne $expected} {
-            incr unconnected
-            if {$unconnected <= 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+    # SUPPLY PINS
+    puts "checks: [clock format [clock seconds] -format %T] supply"
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+            if {$net eq "NULL" || [$net getName] ne $expected} {
+                incr unconnected
+                if {$unconnected <= 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
         }
     }
-}
-if {$unconnected} {
-    lappend failures "$unconnected supply pins are not on their net"
-}
+    if {$unconnected} {
+        lappend failures "$unconnected supply pins are not on their net"
+    }
 
-# M8 and M9 carry no resistance in the platform, and the grid check needs one.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -dont_require_terminals -error_file $build_dir/reports/grid_$net.rpt} message]} {
-        lappend failures "$net grid: $message"
+    # M8 and M9 carry no resistance in the platform, and the grid check needs one.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net -dont_require_terminals -error_file $build_dir/reports/grid_$net.rpt} message]} {
+            lappend failures "$net grid: $message"
+        }
     }
 }
 
 # VERDICT
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL $failure" }
-    error "flow checks: [llength $failures] failures on $stage.odb"
+    error "flow checks: [llength $failures] failures on $stage.odb in $mode mode"
 }
-puts "flow checks: $stage.odb passes"
+puts "flow checks: $stage.odb passes in $mode mode"

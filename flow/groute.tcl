@@ -1,13 +1,28 @@
 source flow/setup.tcl
 source flow/util.tcl
+source flow/corners.tcl
 
-load_stage place
+load_corners cts
+set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_corners groute_before_repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
+repair_timing -hold -hold_margin 10
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 report_stage groute
+report_corners groute
 save_stage groute

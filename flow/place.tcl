@@ -25,7 +25,9 @@ repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 
 # LEGALIZATION
-detailed_placement
+# A wider search than the default lets a cell that global placement left in a
+# pocket between macro halos find a legal site.
+detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 global_connect

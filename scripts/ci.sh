@@ -26,6 +26,7 @@ step function signoff run signoff/rre.toml --only lock,design,bench,coverage,mut
 step flow make flow-checks FLOW_THREADS=8
 step floorplan make check-floorplan check-floorplan-test FLOW_THREADS=8
 step early make early-signoff FLOW_THREADS=8
+step flow-cases bash tests/flow_checks_cases.sh
 
 grep -h "SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "$passed passed, $failed failed"

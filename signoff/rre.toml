@@ -1,11 +1,11 @@
-include = "signoff/rre.limits.toml"
+include = ["signoff/rre.limits.toml", "signoff/rre_power_sources.toml"]
 design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/rre.v"
-odb = "build/flow/final/rre.odb"
-gds = "build/flow/final/rre.gds"
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # MODES
 [[mode]]
@@ -36,3 +36,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_out is tied low in the RTL"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["hrd_addr[0]", "hrd_addr[1]", "hrd_addr[2]", "hrd_addr[3]", "hrd_addr[4]", "hrd_addr[5]"]
+reason = "host reads are 64-byte aligned, so the low six address bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_tlast", "reg_addr[0]", "reg_addr[1]"]
+reason = "beats are counted by tag, so cpl_tlast is accepted and not used; registers are 32-bit words, so the byte offset is not decoded"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through rre_reset_sync in each domain that they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_toggle_reg", "u_regs.response_toggle_reg"]
+reason = "register request and response toggles, each through a two-flop rre_sync of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.we_q_reg", "u_reg_port.addr_q[*]_reg", "u_reg_port.wdata_q[*]_reg"]
+reason = "request fields held in reg_clk flops until reg_ack, taken into clk when the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_read_data[*]_reg"]
+reason = "read data held in clk flops while the response toggle crosses, taken into reg_rdata on the synchronized toggle"

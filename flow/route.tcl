@@ -1,0 +1,27 @@
+source flow/setup.tcl
+source flow/util.tcl
+source flow/corners.tcl
+
+load_corners groute
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# The guides of the global route stage are kept in its database.
+if {![grt::have_routes]} {
+    error "route: groute.odb holds no global route"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
+    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+
+set violations 0
+if {[file exists $build_dir/reports/route_drc.rpt]} {
+    set file [open $build_dir/reports/route_drc.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match violation* $line]} { incr violations }
+    }
+    close $file
+}
+puts "route: $violations routing violations"
+
+save_stage route
