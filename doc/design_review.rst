@@ -26,7 +26,7 @@ names the testbench run or flow run that covers the case (see
      - A quiet period of 2,048 cycles after ``rst_n``: no host read is
        issued and every completion line is accepted and discarded. Lines
        for a tag that is not outstanding are discarded and counted.
-     - Bench run ``reset_clk``: ``rst_n`` in mid-traffic while the host keeps
+     - Bench runs ``reset_traffic`` and ``tags``: ``rst_n`` in mid-traffic while the host keeps
        returning old completions. No old byte may leave, and
        ``CNT_CPL_DISCARDED`` must match the host's count.
    * - R2
@@ -38,7 +38,7 @@ names the testbench run or flow run that covers the case (see
      - Each reset is synchronized into the other domain, both halves of the
        handshake stay in reset while either domain is, ``reg_ack`` stays low
        until both are out, and an access in flight is dropped for good.
-     - Bench run ``reset_reg``: each reset alone and both together, asserted
+     - Bench run ``reset_handshake``: each reset alone and both together, asserted
        in each cycle of a transfer, then an access in the first cycle after
        the reset ends.
    * - R3
@@ -70,8 +70,8 @@ names the testbench run or flow run that covers the case (see
      - Syndrome and correction share one stage, so the newest line reaches
        the port in 6 cycles and the held line in 7.
      - An RTL assertion in the release checks the bound byte by byte at
-       every offset, in every bench run. Runs ``random`` and ``workload``
-       use offsets that straddle two lines.
+       every offset, in every bench run. Runs ``random``, ``workload`` and
+       ``backpressure`` use offsets that straddle two lines.
    * - R6
      - With two row groups stacked in one column, each first-level mux joins
        two pins 84 um apart, and about 1,040 vertical wires cross a 20 um
@@ -81,7 +81,10 @@ names the testbench run or flow run that covers the case (see
        macros that face each other across a channel hold the same bits of
        two row groups at the same height.
      - Global route of the placed floorplan, with its congestion picture in
-       the run records and no overflow in the channels.
+       the run records and no overflow in the channels. Open: the first
+       global route (run ``backend-1``) left 6 overflows on M6, caused by
+       14,500 hold buffers of an unbalanced clock tree, and its picture is
+       not in the records yet.
    * - R7
      - ``rst_n`` falls 300 ps into a cycle with ``desc_valid`` and
        ``desc_ready`` high. ``desc_ready`` comes from a flop with a
@@ -91,7 +94,7 @@ names the testbench run or flow run that covers the case (see
      - Every handshake output is forced low by its domain's reset ahead of
        its port, and that path is bounded by the reset's maximum delay.
      - Link monitors in every bench run, with resets asserted at random
-       points inside a cycle in the reset runs.
+       points inside a cycle in ``reset_traffic`` and ``reset_handshake``.
    * - R8
      - The tag limit is set to 8 and an 8 KB READ at 0x1010 arrives. Its
        first packet needs 9 tags and waits for all of them, and no tag is
@@ -136,6 +139,8 @@ names the testbench run or flow run that covers the case (see
      - The epoch is sampled once, when the request is accepted at ``desc_``,
        and written into all its tags. A clear advances the epoch only when the
        error bit is set.
-     - Bench run ``poison``: a long READ whose first packet is poisoned, with
-       the clear while it is still being cut and another READ of the same
-       queue pair waiting in the intake.
+     - Bench run ``poison_long``: a long READ whose first packet is poisoned,
+       with the clear while it is still being cut and other queue pairs
+       running, and the message model's counterexample for an epoch stamped
+       at issue. No run yet holds a second READ of that queue pair in the
+       intake at the moment of the clear.
