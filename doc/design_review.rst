@@ -81,10 +81,10 @@ names the testbench run or flow run that covers the case (see
        macros that face each other across a channel hold the same bits of
        two row groups at the same height.
      - Global route of the placed floorplan, with its congestion picture in
-       the run records and no overflow in the channels. Open: the first
-       global route (run ``backend-1``) left 6 overflows on M6, caused by
-       14,500 hold buffers of an unbalanced clock tree, and its picture is
-       not in the records yet.
+       the run records and no overflow in the channels. The placed design
+       (run ``trial-2``) has no tile over capacity, with the channels at 70
+       to 95%. After the first clock tree (run ``backend-1``) 6 overflows
+       appeared on M6, caused by 14,500 hold buffers of an unbalanced tree.
    * - R7
      - ``rst_n`` falls 300 ps into a cycle with ``desc_valid`` and
        ``desc_ready`` high. ``desc_ready`` comes from a flop with a

@@ -26,11 +26,11 @@ OpenROAD (cells and macros).
      - 
      - 35,763
    * - ``trial-2``
-     - placement
+     - global route of the placement
      - -42.0
      - -197.6
      - not timed
-     - not routed
+     - none over 100%
      - 
      - 35,821
    * - ``backend-1``

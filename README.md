@@ -28,6 +28,7 @@ detailed routing, GDS and the whole sign-off run are still open.
 | SLVT share | at most 35% | 6.9% at synthesis | `trial-2` |
 | Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -42.0 ps, TNS -197.6 ps | `trial-2` |
 | Core, 1.7:1 from 52% | derived | 336.96 x 198.72 um | `trial-2` |
+| Global route of the placement | no overflow in the channels | no tile over capacity, channels 70 to 95% | `trial-2` |
 | Clock skew, `clk` after the tree | 30 ps at port registers | 195 ps at SS | `backend-1` |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
 
