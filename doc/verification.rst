@@ -192,3 +192,42 @@ Limits of the bench
 * A tag may be freed before its packet leaves the port, so the bench checks
   only that a tag is never reissued before all its lines have landed, and
   that the tags still waiting for lines never exceed ``TAG_LIMIT``.
+* The stray lines of ``test=tags`` stay outside the outstanding window, so
+  no run sends a stray line onto an outstanding tag on purpose.
+
+Mutation results
+----------------
+
+The sign-off mutation run ``function2`` drew 30 mutants over all modules and
+20 in control logic and passed both bars. Six survive, and each is listed
+here with what is known of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Status
+   * - ``rre_reg_port``: the handshake reset held inactive in the
+       ``reg_ack`` logic
+     - The change shows only at the first ``reg_clk`` edge after the
+       handshake reset asserts, where the raw resets already force
+       ``reg_ack`` low for the 20 ns minimum. Only a reset shorter than the
+       specified minimum could show it at the port.
+   * - ``rre_rf_128x64``: the tag table's write clock inverted
+     - Moves the write half a cycle early. No run reads a tag table row in
+       the cycle of its write, so zero-delay simulation cannot see it. Not
+       tested.
+   * - ``rre_tag_state``: the reset of the per-tag live bits held inactive
+     - ``test=tags`` sends a line for every tag after a reset with tags
+       outstanding, and the mutant still survived. Not explained.
+   * - ``rre_tag_state``: tag 83 never marked live at issue
+     - A source-level copy of this change was caught by ``test=random``; the
+       sign-off tool's version survived. Not explained.
+   * - ``rre_tag_state``: the free of tag 36 always active
+     - Clearing the live bit of tag 36 early seems never to hit a tag whose
+       lines are still due. Not explained.
+   * - ``rre_release``: a packet-constant bank taken as always busy
+     - ``test=short_packets`` sends short packets back to back with
+       back-pressure, and the mutant still survived. It may only cost cycles,
+       which no run bounds. Not explained.
