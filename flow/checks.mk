@@ -1,6 +1,7 @@
 FLOW_DIR ?= build/flow
 
-.PHONY: placement-png checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test
+.PHONY: placement-png checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test \
+	latency-bound latency-bound-test
 
 checks: four-state-sim cell-mix
 checks-test: four-state-sim-test cell-mix-test flow-checks-test
@@ -18,6 +19,13 @@ cell-mix: $(FLOW_DIR)/place.odb
 
 cell-mix-test:
 	tests/cell_mix_cases.sh
+
+# STAGING READ TO RESPONSE PORT
+latency-bound:
+	scripts/latency_bound.sh
+
+latency-bound-test:
+	tests/latency_bound_cases.sh
 
 # FLOW CHECK CASES
 flow-checks-test: $(FLOW_DIR)/place.odb

@@ -41,8 +41,10 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.7) > 0.03} { fail [format "die aspect is %.3f, not 1.7" $aspect] }
 
 # UTILIZATION
+# Fillers are left out, so that the final database is held to the same range as the placed one.
 set used 0.0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set used [expr {$used + double([$box getDX]) * [$box getDY]}]
 }
