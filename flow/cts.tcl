@@ -7,6 +7,71 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# CLOCK GATE SPLITTING
+# A gate of a whole 512-bit bank sits at the root of a deep subtree, so it is clocked about 300 ps ahead of its
+# registers and its enable loses that time. Each gate is split by location into copies that drive at most
+# 32 registers, each placed among its own, so that a gate is clocked little ahead of its registers and the
+# gated subtrees stay shallow enough to balance against the free ones.
+set gate_sinks_max 32
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+
+proc split_by_location {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis 2
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+        set axis 1
+    }
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+set gates_before 0
+set gates_after 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    incr gates_before
+    set output [$gate findITerm GCLK]
+    set net [$output getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+    }
+    $gate swapMaster $gate_master
+    set index 0
+    foreach group [split_by_location $sinks $gate_sinks_max] {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master [$gate getName]_split$index]
+            set copy_net [odb::dbNet_create $block [$net getName]_split$index]
+            $copy_net setSigType [$net getSigType]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+        }
+        set xs [lmap sink $group { lindex $sink 1 }]
+        set ys [lmap sink $group { lindex $sink 2 }]
+        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $copy setPlacementStatus PLACED
+        incr index
+        incr gates_after
+    }
+}
+puts "cts: $gates_before clock gates split into $gates_after"
+detailed_placement -max_displacement {2000 400}
+
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. Their
 # clock pins leave the net for the build and then join the leaf net of the nearest register of the same clock.
@@ -45,13 +110,65 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins on register leaf
 
 detailed_placement -max_displacement {2000 400}
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_tree
+
+# LEAF LATENCY BALANCING
+# The gated subtrees and the west of the register tree come out up to 120 ps ahead of the east. A scan link
+# often joins flops of two subtrees, so that spread cost a hold buffer on most links (13,318 in all). Each
+# early leaf gets buffers ahead of its driver until its mean arrival at the slow corner is within 25 ps of
+# the 97th percentile of the leaves.
+set balance_master BUFx4_ASAP7_75t_L
+set balance_step_ps 20.0
+set balance_window_ps 25.0
+set balance_count 0
+for {set round 1} {$round <= 4} {incr round} {
+    set leaf_times [dict create]
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set name [sta::get_full_name $pin]
+        set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
+        set driver NULL
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} { set driver [$load getInst] }
+        }
+        if {$driver eq "NULL"} continue
+        dict lappend leaf_times $driver [expr {[dict get $corners slow] * 1e12}]
+    }
+    set means {}
+    dict for {driver times} $leaf_times {
+        lappend means [list $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+    set sorted [lsort -real -index 1 $means]
+    set target [lindex $sorted [expr {int(0.97 * [llength $sorted])}] 1]
+    set inserted 0
+    foreach entry $means {
+        lassign $entry driver mean
+        set stages [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
+        if {$mean >= $target - $balance_window_ps} continue
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            incr balance_count
+            insert_buffer -load_pins [get_pins [$driver getName]/$input] -buffer_cell $balance_master \
+                -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
+            incr inserted
+        }
+    }
+    puts [format "balance: round %d, %d leaves, target %.1f ps, lowest %.1f ps, %d buffers" $round [llength $means] $target [lindex $sorted 0 1] $inserted]
+    if {!$inserted} break
+    estimate_parasitics -placement
+}
+
+detailed_placement -max_displacement {2000 400}
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_corners cts_tree
+report_corners cts_balanced
 
 # REPAIR
 repair_design

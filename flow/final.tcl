@@ -12,7 +12,12 @@ check_antennas -report_file $build_dir/reports/antennas.txt
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+# Each flavor's gaps take that flavor's fillers, so the implant layers stay continuous.
+set fillers {}
+foreach flavor $vt_flavors {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 

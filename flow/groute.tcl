@@ -2,13 +2,19 @@ source flow/setup.tcl
 source flow/util.tcl
 source flow/corners.tcl
 
+set ::clock_tree_built 1
 load_corners cts
+set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Over the macros M2 and M4 are blocked, so M6 carries every east-west crossing of the staging array. The
+# first run's six overflows were all there, so M6 and M7 keep more of their tracks than the pin layers.
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M5 0.2
+set_global_routing_layer_adjustment M6-M7 0.1
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing

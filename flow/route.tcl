@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 5 -verbose 1
 
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
