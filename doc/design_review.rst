@@ -126,8 +126,14 @@ names the testbench run or flow run that covers the case (see
      - Low
      - Ready inputs drive their output register enables directly within
        their budgets and are exempt from the 20 um rule.
-     - The placed design's port-path report for ``rsp_tready`` and
-       ``hrd_ready``, and the floorplan check with the exemption.
+     - The port-path report (``make port-paths``) and the floorplan check
+       with the exemption. On the ``trial-2`` placement ``rsp_tready``
+       reaches its 580 endpoints with +32.2 ps to spare. ``hrd_ready`` fails
+       by 2.3 ps there and by 71 ps at global route of ``backend-3``, because
+       it also feeds the segmenter's ``bytes_left`` and ``page`` registers
+       through about 16 cells. Open: a register stage between the segmenter
+       and the ``hrd_`` port, so that ``hrd_ready`` drives output enables
+       only.
    * - R12
      - A 1 MB READ of queue pair 5 takes about 21 us to cut. Its first packet
        is poisoned, the NAK leaves after about 1.1 us, and software clears the

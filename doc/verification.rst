@@ -231,3 +231,43 @@ here with what is known of it.
      - ``test=short_packets`` sends short packets back to back with
        back-pressure, and the mutant still survived. It may only cost cycles,
        which no run bounds. Not explained.
+
+Own checks at sign-off
+----------------------
+
+``make signoff`` runs these after the ``signoff`` command, each one even
+when an earlier one failed. Each has a negative case that must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - What it checks
+     - Negative case
+   * - ``scan-shift``
+     - A pattern shifted through every chain of the final netlist comes out
+       unchanged after the chain's length.
+     - ``scan-shift-test``: one link cut
+   * - ``four-state-sim``
+     - In Icarus, with every register starting unknown, no control output is
+       unknown once both resets have been released.
+     - ``four-state-sim-test``
+   * - ``cell-mix``
+     - Cell count against the planned 50,000 (ceiling 100,000) and an SLVT
+       share of at most 35%, on the placed and the final database.
+     - ``cell-mix-test``
+   * - ``check-floorplan-final``
+     - Utilization (fillers left out), keep-out, pin sides, macro places and
+       routing layers of the final database.
+     - ``check-floorplan-test`` on the placed database
+   * - ``latency-bound``
+     - The largest number of ``rsp_tready`` cycles from a staging read to
+       the port, over every payload byte of the workload, random and
+       back-pressure runs, must be at most 7.
+     - ``latency-bound-test``: a limit of 6 must be refused
+
+The latency probe reads the release's own simulation-only age stamps, the
+same ones that its assertion uses, so a fault in that bookkeeping would
+deceive both. No SDC sets a clock-path transition limit, so clock-pin slew
+has no own check.

@@ -11,7 +11,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
+detailed_route -output_drc $build_dir/reports/route_drc.rpt \
     -drc_report_iter_step 5 -verbose 1
 
 set violations 0
