@@ -114,27 +114,53 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners cts_tree
 
-# LEAF LATENCY BALANCING
+# LATENCY BALANCING
 # The gated subtrees and the west of the register tree come out up to 120 ps ahead of the east. A scan link
-# often joins flops of two subtrees, so that spread cost a hold buffer on most links (13,318 in all). Each
-# early leaf gets buffers ahead of its driver until its mean arrival at the slow corner is within 25 ps of
-# the 97th percentile of the leaves.
+# often joins flops of two subtrees, so that spread cost a hold buffer on most links (13,318 in all). The
+# first round delays each clock gate as a whole, by as much as its latest register allows, so that the gate
+# keeps the time its enable needs. Later rounds delay single leaves until each leaf's mean arrival at the
+# slow corner is within 25 ps of the 97th percentile of the leaves.
 set balance_master BUFx4_ASAP7_75t_L
 set balance_step_ps 20.0
 set balance_window_ps 25.0
 set balance_count 0
-for {set round 1} {$round <= 4} {incr round} {
+
+proc leaf_driver {iterm} {
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} { return [$load getInst] }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc delay_clock_pin {inst stages} {
+    global balance_master balance_count
+    set input [clock_input $inst]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr balance_count
+        insert_buffer -load_pins [get_pins [$inst getName]/$input] -buffer_cell $balance_master \
+            -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
+    }
+}
+
+for {set round 1} {$round <= 5} {incr round} {
     set leaf_times [dict create]
+    set gate_times [dict create]
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
         set inst [sta::sta_to_db_inst [$pin instance]]
         set name [sta::get_full_name $pin]
-        set iterm [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]
-        set driver NULL
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} { set driver [$load getInst] }
-        }
+        set driver [leaf_driver [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]]
         if {$driver eq "NULL"} continue
-        dict lappend leaf_times $driver [expr {[dict get $corners slow] * 1e12}]
+        set time [expr {[dict get $corners slow] * 1e12}]
+        dict lappend leaf_times $driver $time
+        set gate $driver
+        while {$gate ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
+            set gate [leaf_driver [$gate findITerm [clock_input $gate]]]
+        }
+        if {$gate ne "NULL"} { dict lappend gate_times $gate $time }
     }
     set means {}
     dict for {driver times} $leaf_times {
@@ -142,21 +168,23 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set sorted [lsort -real -index 1 $means]
     set target [lindex $sorted [expr {int(0.97 * [llength $sorted])}] 1]
-    set inserted 0
-    foreach entry $means {
-        lassign $entry driver mean
-        set stages [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
-        if {$mean >= $target - $balance_window_ps} continue
-        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            incr balance_count
-            insert_buffer -load_pins [get_pins [$driver getName]/$input] -buffer_cell $balance_master \
-                -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
-            incr inserted
+    set before $balance_count
+    if {$round == 1} {
+        dict for {gate times} $gate_times {
+            set stages [expr {int(($target - [tcl::mathfunc::max {*}$times]) / $balance_step_ps)}]
+            if {$stages > 0} { delay_clock_pin $gate $stages }
+        }
+    } else {
+        foreach entry $means {
+            lassign $entry driver mean
+            if {$mean >= $target - $balance_window_ps} continue
+            delay_clock_pin $driver [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
         }
     }
-    puts [format "balance: round %d, %d leaves, target %.1f ps, lowest %.1f ps, %d buffers" $round [llength $means] $target [lindex $sorted 0 1] $inserted]
-    if {!$inserted} break
+    set inserted [expr {$balance_count - $before}]
+    puts [format "balance: round %d, %d leaves, target %.1f ps, lowest %.1f ps, %d buffers" $round [llength $means] \
+        $target [lindex $sorted 0 1] $inserted]
+    if {!$inserted && $round > 1} break
     estimate_parasitics -placement
 }
 
