@@ -41,11 +41,36 @@ OpenROAD (cells and macros).
      - 6 (M6)
      - 
      - 37,419 after the tree
+   * - ``backend-2``
+     - detailed route, stopped
+     - -101 after the tree
+     - -2,406
+     - +9.2 / +3.8 after the tree
+     - 0
+     - 
+     - 
+   * - ``backend-3``
+     - detailed route
+     - -71.2 at global route
+     - -9,511
+     - -0.4 / -7.1
+     - 0
+     - 
+     - 37,873 at global route
+   * - ``backend-4``
+     - global route
+     - -67.4
+     - -1,564
+     - -2.0 / -4.9
+     - 0
+     - 
+     - 37,770
 
 Records:
 
 * ``trial-1`` and ``trial-2``: :doc:`2026-12-24-trial-placement`
 * ``backend-1``: :doc:`2026-12-24-backend-first-pass`
+* ``backend-2`` to ``backend-4``: :doc:`2026-12-25-backend-second-pass`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -10,10 +10,11 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
 ![Placed rre, run trial-2](runs/trial-2-placement.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place and the placed design meets the trial timing
-bar. Scan stitching, clock trees and global routing have run once, and
-detailed routing, GDS and the whole sign-off run are still open.
+The design is **not signed off**. The RTL, testbench, constraints and the
+flow from synthesis to GDS are in place. Scan stitching, clock trees with
+split and balanced clock gates, and global routing with no overflow have
+run on the current RTL; the first detailed route, GDS and whole sign-off run
+are still open (see below).
 
 ## Targets and results
 
@@ -29,7 +30,12 @@ detailed routing, GDS and the whole sign-off run are still open.
 | Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -42.0 ps, TNS -197.6 ps | `trial-2` |
 | Core, 1.7:1 from 52% | derived | 336.96 x 198.72 um | `trial-2` |
 | Global route of the placement | no overflow in the channels | no tile over capacity, channels 70 to 95% | `trial-2` |
-| Clock skew, `clk` after the tree | 30 ps at port registers | 195 ps at SS | `backend-1` |
+| Clock skew, `clk` after the tree | 30 ps at port registers | 88 ps at SS, 58 ps at FF | `backend-3` |
+| Hold buffers, tree and global route | as few as the tree allows | 231 and 961 | `backend-4` |
+| Setup at SS after global route | sign-off 0 | WNS -67.4 ps, TNS -1,564 ps | `backend-4` |
+| Hold after global route, SS / FF | sign-off 0 | -2.0 / -4.9 ps | `backend-4` |
+| Global route overflow | none | 0 | `backend-3`, `backend-4` |
+| Staging read to response port, measured | at most 7 cycles | 7 (`make latency-bound`) | workload, random and back-pressure runs |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
@@ -67,7 +73,7 @@ package).
 | `make model` | Both Murphi models and their counterexample variants (outside CI) |
 | `make place`, `make groute` | The flow up to a stage, each stage saved as a database in `build/flow/` |
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
-| `make signoff` | The whole flow to GDS and the full sign-off run with the project's own scripts (not yet completed once) |
+| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; not yet completed once) |
 
 A clean `make ci` took 37 minutes on 15 cores. `build/` may be a link to a cache folder. Every stage depends on the content
 of its inputs, so a fresh checkout rebuilds everything from committed files.
@@ -76,11 +82,15 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 Each miss stands in `signoff/pending` with its figure. The main ones:
 
-- The `clk` tree is unbalanced behind the clock gates (195 ps of skew), which
-  brings about 14,500 hold buffers and an overflowing global route. Detailed
-  routing waits for a balanced tree.
-- No routed database, GDS or whole sign-off run exists yet, so setup and hold
-  after routing, IR drop, DRC, LVS, equivalence and gate-level simulation are
-  unmeasured.
+- No routed database, GDS or whole sign-off run exists yet. Detailed
+  routing of `backend-3` (84,300 cells, 8 threads) ran for more than two
+  hours without finishing, so setup and hold after routing, IR drop, DRC,
+  LVS, equivalence and gate-level simulation are unmeasured, and `make
+  signoff` has not completed once.
+- Setup misses by up to 67 ps at global route. The worst paths are the
+  ingress tag lookup, `hrd_ready` into the segmenter's state (the ready
+  input should drive output enables only, which needs a register stage in
+  the RTL), and the tag-state scan.
+- The RTL is not frozen, because the `hrd_ready` change above is still due.
 - Six mutants survive the bench; each is listed with its reason in the
   verification notes.
