@@ -150,13 +150,34 @@ Detailed route
 
 ``backend-3`` started detailed routing at 03:21 with 8 threads, from
 84,300 instances and no global-route overflow. The router held 28 to 35 GB,
-so no second route could run beside it. Its log is written in blocks, and
-after the pin access step (9 minutes) it printed nothing more. A stack
-sample at 1 h 30 min showed it in the search-and-repair iterations
-(``FlexDR::searchRepair``). ``backend-2``'s route, on the netlist with
-13,318 hold buffers, was stopped after 25 minutes for lack of memory.
+so no second route could run beside it, and its log is written in blocks,
+so its first iteration showed only after 2 h 34 min::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 14801 violations.
+       elapsed time = 01:29:24, memory = 33443.88 (MB).
+   [INFO DRT-0199]   Number of violations = 22117.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
+   EOL                  0      0   1119      0    181      0     83
+   Metal Spacing       10      0    551      0   1549      0    303
+   Recheck              7      0   3828      0   2582      0    745
+   Short                0      1   1865     50    563     16    236
+   eolKeepOut           0      0   6210      0    684      0    403
+   [INFO DRT-0267] cpu time = 11:28:44, elapsed time = 01:29:32
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 16430 violations.
+       elapsed time = 00:49:17, memory = 34762.29 (MB).
+
+The run was stopped there, at 2 h 50 min, because at that pace the router
+could not converge before landing. Most violations are end-of-line and
+short errors on M2 and M3, where the cell pins are reached. The first
+iteration took 11.5 CPU hours for 0.81 m of wire, which is far slower than
+expected for this size, so the next pass must find the cause at pin access
+and on M2 (cell density near the macro channels, the M2 reduction of 30% at
+global route, and the wider search that ``-max_displacement`` allows)
+before routing again. ``backend-2``'s route, on the netlist with 13,318
+hold buffers, was stopped after 25 minutes for lack of memory.
 
 Not run: fill, GDS, extraction, the layout picture and the whole sign-off
 run. The next pass routes ``backend-4``, which adds about 2,400 fewer
-clock and hold buffers than ``backend-3``, and follows the router's DRC
-report every five iterations to judge its convergence.
+clock and hold buffers than ``backend-3``.

@@ -50,12 +50,12 @@ OpenROAD (cells and macros).
      - 
      - 
    * - ``backend-3``
-     - detailed route
+     - detailed route, stopped in iteration 1
      - -71.2 at global route
      - -9,511
      - -0.4 / -7.1
      - 0
-     - 
+     - 22,117 after iteration 0
      - 37,873 at global route
    * - ``backend-4``
      - global route

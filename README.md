@@ -75,7 +75,7 @@ package).
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
 | `make signoff` | The whole flow to GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; not yet completed once) |
 
-A clean `make ci` took 37 minutes on 15 cores. `build/` may be a link to a cache folder. Every stage depends on the content
+A clean `make ci` took 39 minutes on 15 cores. `build/` may be a link to a cache folder. Every stage depends on the content
 of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
@@ -83,8 +83,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 Each miss stands in `signoff/pending` with its figure. The main ones:
 
 - No routed database, GDS or whole sign-off run exists yet. Detailed
-  routing of `backend-3` (84,300 cells, 8 threads) ran for more than two
-  hours without finishing, so setup and hold after routing, IR drop, DRC,
+  routing of `backend-3` (84,300 cells, 8 threads) left 22,117 violations,
+  mostly on M2 and M3, after its first iteration of 1.5 hours and was
+  stopped in the second, so setup and hold after routing, IR drop, DRC,
   LVS, equivalence and gate-level simulation are unmeasured, and `make
   signoff` has not completed once.
 - Setup misses by up to 67 ps at global route. The worst paths are the
