@@ -172,11 +172,17 @@ The run was stopped there, at 2 h 50 min, because at that pace the router
 could not converge before landing. Most violations are end-of-line and
 short errors on M2 and M3, where the cell pins are reached. The first
 iteration took 11.5 CPU hours for 0.81 m of wire, which is far slower than
-expected for this size, so the next pass must find the cause at pin access
-and on M2 (cell density near the macro channels, the M2 reduction of 30% at
-global route, and the wider search that ``-max_displacement`` allows)
-before routing again. ``backend-2``'s route, on the netlist with 13,318
+expected for this size. ``backend-2``'s route, on the netlist with 13,318
 hold buffers, was stopped after 25 minutes for lack of memory.
+
+The global-route reduction is the first suspect. OpenROAD-flow-scripts
+reduces every layer by 50% by default, and ``backend-3`` reduced M2 by 30%
+and M3 by 20%, so the guides may have packed M2 and M3 more densely
+than the detailed router can use next to the cell pins. With 50% on M2 and M3 and
+30% on M4 and M5, a global route of the ``backend-4`` tree still had no
+overflow (5 min 3 s, usage 31% on M2 and 32% on M3), and
+``flow/groute.tcl`` now uses those values. Their effect on detailed
+routing is not yet measured.
 
 Not run: fill, GDS, extraction, the layout picture and the whole sign-off
 run. The next pass routes ``backend-4``, which adds about 2,400 fewer
