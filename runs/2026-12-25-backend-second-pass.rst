@@ -181,8 +181,17 @@ and M3 by 20%, so the guides may have packed M2 and M3 more densely
 than the detailed router can use next to the cell pins. With 50% on M2 and M3 and
 30% on M4 and M5, a global route of the ``backend-4`` tree still had no
 overflow (5 min 3 s, usage 31% on M2 and 32% on M3), and
-``flow/groute.tcl`` now uses those values. Their effect on detailed
-routing is not yet measured.
+``flow/groute.tcl`` now uses those values. Run ``backend-5`` took the
+``backend-4`` tree through the whole global-route stage with them, at 8
+threads::
+
+   groute_before_repair slow setup wns -86.0 tns -6976.3
+   [INFO RSZ-0032] Inserted 974 hold buffers.
+   groute slow setup wns -41.5 tns -3669.3
+   groute slow hold wns 3.0 tns 0.0
+   groute fast hold wns -13.5 tns -658.7
+
+Their effect on detailed routing is not yet measured.
 
 Not run: fill, GDS, extraction, the layout picture and the whole sign-off
 run. The next pass routes ``backend-4``, which adds about 2,400 fewer

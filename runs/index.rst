@@ -65,12 +65,20 @@ OpenROAD (cells and macros).
      - 0
      - 
      - 37,770
+   * - ``backend-5``
+     - global route
+     - -41.5
+     - -3,669
+     - +3.0 / -13.5
+     - 0
+     - 
+     - 
 
 Records:
 
 * ``trial-1`` and ``trial-2``: :doc:`2026-12-24-trial-placement`
 * ``backend-1``: :doc:`2026-12-24-backend-first-pass`
-* ``backend-2`` to ``backend-4``: :doc:`2026-12-25-backend-second-pass`
+* ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -32,9 +32,9 @@ are still open (see below).
 | Global route of the placement | no overflow in the channels | no tile over capacity, channels 70 to 95% | `trial-2` |
 | Clock skew, `clk` after the tree | 30 ps at port registers | 88 ps at SS, 58 ps at FF | `backend-3` |
 | Hold buffers, tree and global route | as few as the tree allows | 231 and 961 | `backend-4` |
-| Setup at SS after global route | sign-off 0 | WNS -67.4 ps, TNS -1,564 ps | `backend-4` |
-| Hold after global route, SS / FF | sign-off 0 | -2.0 / -4.9 ps | `backend-4` |
-| Global route overflow | none | 0 | `backend-3`, `backend-4` |
+| Setup at SS after global route | sign-off 0 | WNS -41.5 ps, TNS -3,669 ps | `backend-5` |
+| Hold after global route, SS / FF | sign-off 0 | +3.0 / -13.5 ps | `backend-5` |
+| Global route overflow | none | 0 | `backend-3` to `backend-5` |
 | Staging read to response port, measured | at most 7 cycles | 7 (`make latency-bound`) | workload, random and back-pressure runs |
 | Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
 
@@ -88,7 +88,7 @@ Each miss stands in `signoff/pending` with its figure. The main ones:
   stopped in the second, so setup and hold after routing, IR drop, DRC,
   LVS, equivalence and gate-level simulation are unmeasured, and `make
   signoff` has not completed once.
-- Setup misses by up to 67 ps at global route. The worst paths are the
+- Setup misses by up to 42 ps at global route (`backend-5`). In `backend-4` the worst paths were the
   ingress tag lookup, `hrd_ready` into the segmenter's state (the ready
   input should drive output enables only, which needs a register stage in
   the RTL), and the tag-state scan.
