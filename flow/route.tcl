@@ -12,7 +12,7 @@ if {![grt::have_routes]} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 1 -verbose 1
 
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
