@@ -131,9 +131,11 @@ names the testbench run or flow run that covers the case (see
        reaches its 580 endpoints with +32.2 ps to spare. ``hrd_ready`` fails
        by 2.3 ps there and by 71 ps at global route of ``backend-3``, because
        it also feeds the segmenter's ``bytes_left`` and ``page`` registers
-       through about 16 cells. Open: a register stage between the segmenter
-       and the ``hrd_`` port, so that ``hrd_ready`` drives output enables
-       only.
+       through about 16 cells. The segmenter now has a skid entry behind
+       the ``hrd_`` output register and issues on the registered skid flag,
+       so ``hrd_ready`` drives the output register, the skid flag and the
+       host read counter only. Its slack after this change has not yet been
+       measured at global route or later.
    * - R12
      - A 1 MB READ of queue pair 5 takes about 21 us to cut. Its first packet
        is poisoned, the NAK leaves after about 1.1 us, and software clears the

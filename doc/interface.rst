@@ -49,7 +49,8 @@ before the transfer.
    * - ``hrd_valid``, ``hrd_ready``
      - out, in
      - clk
-     - Host read link.
+     - Host read link. Up to two issued reads wait ahead of the port, so the
+       tag count can exceed the reads that have left by two.
    * - ``hrd_tag[6:0]``
      - out
      - clk

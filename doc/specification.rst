@@ -289,7 +289,11 @@ Every input except a ready lands in a flop within 20 um of its pin, and every
 output leaves a flop placed the same way. ``rsp_tready`` and ``hrd_ready``
 drive the enables of their output registers directly, because a valid/ready
 link needs them in the cycle they arrive. The ready paths have the 472 and
-522 ps above for the buffer tree to 580 and 76 flops.
+522 ps above for the buffer tree to 580 and 78 flops. Behind the ``hrd_``
+output register the segmenter keeps one skid entry and issues tags on the
+registered skid flag, so ``hrd_ready`` never reaches the issue logic. One
+more read can therefore be issued after ``hrd_ready`` falls, and up to two
+issued reads can wait ahead of the port.
 
 A staging read spends 240 ps in the macro and leaves about 430 ps for the
 first row-group mux and the wire to the channel register. The transit stage

@@ -69,6 +69,14 @@ module rre_segmenter #(
   logic         room;
   logic         issue;
   logic         host_read;
+  logic [6:0]   read_tag;
+  logic [63:0]  read_addr;
+
+  // skid entry behind the host read register
+  logic         skid_valid;
+  logic [6:0]   skid_tag;
+  logic [63:0]  skid_addr;
+  logic [3:0]   skid_beats;
 
   logic [10:0]  quiet_count;
 
@@ -122,7 +130,7 @@ module rre_segmenter #(
   end
 
   // PACKET SETUP
-  // The values of the next packet are ready before its first issue, so hrd_ready only selects them.
+  // The values of the next packet are ready before its first issue, so the issue only selects them.
   always_ff @(posedge clk) begin
     if (setup) begin
       packet_bytes    <= fits ? bytes_left[12:0] : PACKET_BYTES;
@@ -163,15 +171,18 @@ module rre_segmenter #(
   end
 
   // TAG ISSUE
-  // hrd_ready stalls the issue directly, so the output register never holds two reads.
+  // The issue stalls on the registered skid flag rather than on hrd_ready, to keep the port budget off
+  // the issue logic. One more read can therefore be issued after hrd_ready falls.
   if (TAGS < 128) begin : g_small
     assign room = (outstanding < tag_limit) & (outstanding < 8'(TAGS));
   end else begin : g_full
     assign room = outstanding < tag_limit;
   end
 
-  assign issue     = active & ~setup & ~quiet & room & (zero | ~hrd_valid | hrd_ready);
+  assign issue     = active & ~setup & ~quiet & room & (zero | ~skid_valid);
   assign host_read = issue & ~zero;
+  assign read_tag  = tail;
+  assign read_addr = {(cursor[6] ? page_next : page), cursor[5:0], 6'd0};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -189,22 +200,36 @@ module rre_segmenter #(
     end
   end
 
-  // HOST READ REGISTER
+  // HOST READ REGISTER AND SKID ENTRY
+  // A read issued while the head is held waits in the skid entry. Both registers load whenever they are
+  // free, so the issue logic reaches the valid bits only.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      hrd_valid <= 1'b0;
-    end else if (host_read) begin
-      hrd_valid <= 1'b1;
-    end else if (hrd_ready) begin
-      hrd_valid <= 1'b0;
+      hrd_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      if (host_read | skid_valid) begin
+        hrd_valid <= 1'b1;
+      end else if (hrd_ready) begin
+        hrd_valid <= 1'b0;
+      end
+      skid_valid <= hrd_valid & ~hrd_ready & (skid_valid | host_read);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (host_read) begin
-      hrd_tag   <= tail;
-      hrd_addr  <= {(cursor[6] ? page_next : page), cursor[5:0], 6'd0};
-      hrd_beats <= lines;
+    if (~hrd_valid | hrd_ready) begin
+      hrd_tag   <= skid_valid ? skid_tag : read_tag;
+      hrd_addr  <= skid_valid ? skid_addr : read_addr;
+      hrd_beats <= skid_valid ? skid_beats : lines;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_tag   <= read_tag;
+      skid_addr  <= read_addr;
+      skid_beats <= lines;
     end
   end
 
@@ -217,7 +242,7 @@ module rre_segmenter #(
   end
 
   // TAG RECORD AND TAG STATE
-  // Both are written one edge after the issue, which keeps hrd_ready off their write enables. The read
+  // Both are written one edge after the issue, which keeps the issue logic off their write enables. The read
   // leaves at that edge at the earliest, so no completion or release can see the tag before it is written.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
