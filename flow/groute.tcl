@@ -14,6 +14,15 @@ set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M5 0.3
 set_global_routing_layer_adjustment M6-M7 0.1
 
+# CLOCK NET RULES
+# The tree's double-spacing rules are taken off, because with them the incremental reroute during repair
+# stopped with an edge usage of 65535 (GRT-0229), an underflow.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
