@@ -11,8 +11,14 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
+# ROUTE_END_ITER stops the router after that many iterations, with the violations left in the database.
+set end_args {}
+if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
+    set end_args [list -droute_end_iter $::env(ROUTE_END_ITER)]
+    puts "route: stopping after $::env(ROUTE_END_ITER) iterations"
+}
 detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -drc_report_iter_step 1 -verbose 1
+    -drc_report_iter_step 1 -verbose 1 {*}$end_args
 
 set violations 0
 if {[file exists $build_dir/reports/route_drc.rpt]} {
