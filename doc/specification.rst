@@ -79,7 +79,9 @@ Clocks, resets and modes
   synchronizers. Clock gates are ``ICGx1`` cells behind ``rre_clock_gate``,
   enabled by ``enable | scan_en | test_mode``.
 * Full scan has 16 chains. Chain 0 holds the ``reg_clk`` flops and chains 1
-  to 15 the ``clk`` flops, balanced and stitched by placement. The reset
+  to 15 the ``clk`` flops, balanced and stitched by placement. Once the
+  clock tree is built, each chain is reordered between its fixed ends so
+  that the flops of one clock leaf follow one another. The reset
   synchronizers stay out of the chains.
 
 Reset lengths
@@ -303,8 +305,27 @@ Floorplan
 ---------
 
 The core area is the synthesized cell area plus the macro area over 52%.
-The die is a 1.7:1 rectangle. The frozen figures are set from the first
-synthesis and recorded in the run records.
+The die is a 1.7:1 rectangle with a 2.16 um margin around the core. The
+RTL is frozen, and with it the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area
+     - 9,137 um2 (61,890 cells)
+   * - Macro area
+     - 26,136 um2 (14 macros)
+   * - Core
+     - 336.96 x 198.72 um
+   * - Die
+     - 341.28 x 203.04 um
+
+The core sides are rounded to multiples of 2.16 um. The figures come from the
+synthesis of the frozen RTL (run ``skid-1``). A later RTL change needs a
+reason from a report, a review finding or a failing test, and must keep
+this outline.
 
 ::
 

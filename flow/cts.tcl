@@ -190,6 +190,8 @@ for {set round 1} {$round <= 5} {incr round} {
 
 detailed_placement -max_displacement {2000 400}
 
+source flow/restitch.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # The port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1

@@ -1,0 +1,248 @@
+# SCAN REORDER BY CLOCK LEAF
+# A scan link between two leaves of the tree carries their skew, and most such links needed a hold buffer.
+# Each chain keeps its flops, its ends and its synchronizer pairs, and its middle is walked again so that
+# the flops of a leaf follow one another. A change of leaf costs 50 um of distance, more than all but the
+# widest leaves span (9 um is typical), so a leaf is left once its flops in the chain are used up.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set leaf_penalty [expr {50 * $dbu}]
+
+proc is_scan_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc is_link_buffer {inst} {
+    return [expr {[string match BUF* [[$inst getMaster] getName]] && ![string match scan_out_buffer_* [$inst getName]]}]
+}
+
+# SI pins and the scan output buffer reached from a net, also through buffers that repair put on long links
+proc link_loads {net} {
+    set pins {}
+    set end NULL
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[is_scan_flop $inst] && $pin eq "SI"} {
+                lappend pins $iterm
+            } elseif {[string match scan_out_buffer_* [$inst getName]]} {
+                set end $inst
+            } elseif {[is_link_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            }
+        }
+    }
+    return [list $pins $end]
+}
+
+proc trace_chain {index} {
+    global block
+    set start [$block findInst scan_in_buffer_$index]
+    if {$start eq "NULL"} { error "restitch: scan_in_buffer_$index is missing" }
+    set net [[$start findITerm Y] getNet]
+    set order {}
+    set seen [dict create]
+    while {1} {
+        lassign [link_loads $net] pins end
+        if {[llength $pins] > 1} { error "restitch: chain $index, net [$net getName] reaches [llength $pins] SI pins" }
+        if {[llength $pins] == 1} {
+            if {$end ne "NULL"} { error "restitch: chain $index, net [$net getName] reaches an SI pin and [$end getName]" }
+            set flop [[lindex $pins 0] getInst]
+            if {[dict exists $seen $flop]} { error "restitch: chain $index loops at [$flop getName]" }
+            dict set seen $flop 1
+            lappend order $flop
+            set net [[$flop findITerm QN] getNet]
+            if {$net eq "NULL"} { error "restitch: [$flop getName] has no QN net" }
+            continue
+        }
+        if {$end eq "NULL"} { error "restitch: chain $index, net [$net getName] reaches no SI pin and no scan output" }
+        set port [[[$end findITerm Y] getNet] getBTerms]
+        if {[llength $port] != 1 || [[lindex $port 0] getName] ne "scan_out\[$index\]"} {
+            error "restitch: chain $index ends at [$end getName], which does not drive scan_out\[$index\]"
+        }
+        return $order
+    }
+}
+
+proc leaf_of {flop} {
+    return [[$flop findITerm CLK] getNet]
+}
+
+proc leaf_changes {order} {
+    set changes 0
+    set previous [leaf_of [lindex $order 0]]
+    foreach flop [lrange $order 1 end] {
+        set leaf [leaf_of $flop]
+        if {$leaf ne $previous} { incr changes }
+        set previous $leaf
+    }
+    return $changes
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc second_stage {flop} {
+    global block
+    set name [$flop getName]
+    if {![string match *.meta_reg $name]} { return NULL }
+    set second [$block findInst [string range $name 0 end-8]q_reg]
+    if {$second eq "NULL"} { error "restitch: $name has no second stage" }
+    return $second
+}
+
+# Units of a chain in order: a synchronizer pair is one unit, entered at its first stage.
+proc chain_units {index order} {
+    set units {}
+    for {set position 0} {$position < [llength $order]} {incr position} {
+        set flop [lindex $order $position]
+        set second [second_stage $flop]
+        if {$second eq "NULL"} {
+            lappend units [list $flop]
+            continue
+        }
+        if {[lindex $order $position+1] ne $second} {
+            error "restitch: chain $index, [$flop getName] is not followed by its second stage"
+        }
+        lappend units [list $flop $second]
+        incr position
+    }
+    return $units
+}
+
+proc check_chain {index order expected} {
+    set count [llength $order]
+    set first [[lindex $order 0] getName]
+    set last [[lindex $order end] getName]
+    if {$count != [dict get $expected count] || $first ne [dict get $expected first] || $last ne [dict get $expected last]} {
+        error "restitch: chain $index has $count flops from $first to $last, scan_chains.txt says\
+            [dict get $expected count] from [dict get $expected first] to [dict get $expected last]"
+    }
+    if {[second_stage [lindex $order end]] ne "NULL"} { error "restitch: chain $index ends on $last" }
+    chain_units $index $order
+}
+
+# CHAINS AS STITCHED
+set expected_chains [dict create]
+set file [open $build_dir/reports/scan_chains.txt r]
+while {[gets $file line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    set fields [split [string trim $line] " "]
+    if {[llength $fields] != 5} { error "restitch: unparsed line in scan_chains.txt: $line" }
+    lassign $fields index count inverting first last
+    dict set expected_chains $index [dict create count $count first $first last $last]
+}
+close $file
+if {[dict size $expected_chains] != 16} { error "restitch: scan_chains.txt lists [dict size $expected_chains] chains, 16 expected" }
+
+set chain_orders [dict create]
+set chain_flops 0
+set changes_before 0
+foreach index [lsort -integer [dict keys $expected_chains]] {
+    set order [trace_chain $index]
+    check_chain $index $order [dict get $expected_chains $index]
+    dict set chain_orders $index $order
+    incr chain_flops [llength $order]
+    incr changes_before [leaf_changes $order]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { incr scan_flops }
+}
+if {$scan_flops != $chain_flops} { error "restitch: $chain_flops flops on chains, $scan_flops scan flops in the design" }
+
+# NEW ORDER
+# Nearest neighbour from the first unit. A unit is entered at its first flop and left at its last, and a
+# move costs its distance plus the penalty when the leaf changes.
+proc walk_units {units} {
+    global leaf_penalty
+    set first [lindex $units 0]
+    set last [lindex $units end]
+    set left {}
+    foreach unit [lrange $units 1 end-1] {
+        lappend left [list $unit {*}[center [lindex $unit 0]] [leaf_of [lindex $unit 0]]]
+    }
+    lassign [center [lindex $first end]] x y
+    set leaf [leaf_of [lindex $first end]]
+    set walked [list $first]
+    while {[llength $left]} {
+        set best 0
+        set best_cost inf
+        set position 0
+        foreach entry $left {
+            lassign $entry unit unit_x unit_y unit_leaf
+            set cost [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+            if {$unit_leaf ne $leaf} { set cost [expr {$cost + $leaf_penalty}] }
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $position
+            }
+            incr position
+        }
+        set unit [lindex $left $best 0]
+        set left [lreplace $left $best $best]
+        lappend walked $unit
+        lassign [center [lindex $unit end]] x y
+        set leaf [leaf_of [lindex $unit end]]
+    }
+    if {[llength $units] > 1} { lappend walked $last }
+    return [concat {*}$walked]
+}
+
+# REWIRING
+# Only SI pins whose predecessor changes are moved, straight onto the new predecessor's QN net. A repair
+# buffer left without loads on an old link is removed.
+set moved 0
+set removed 0
+set new_orders [dict create]
+dict for {index order} $chain_orders {
+    set new_order [walk_units [chain_units $index $order]]
+    dict set new_orders $index $new_order
+    set old_previous [dict create]
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        dict set old_previous [lindex $order $position] [lindex $order $position-1]
+    }
+    for {set position 1} {$position < [llength $new_order]} {incr position} {
+        set flop [lindex $new_order $position]
+        set previous [lindex $new_order $position-1]
+        if {[dict get $old_previous $flop] eq $previous} continue
+        set si [$flop findITerm SI]
+        set old_net [$si getNet]
+        $si disconnect
+        $si connect [[$previous findITerm QN] getNet]
+        incr moved
+        set net $old_net
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set driver NULL
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+            }
+            if {$loads || $driver eq "NULL" || ![is_link_buffer $driver]} break
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+            incr removed
+            set net $input_net
+        }
+    }
+}
+
+# CHECK
+# Every chain is traced again and must match the order just wired.
+set changes_after 0
+dict for {index new_order} $new_orders {
+    set order [trace_chain $index]
+    check_chain $index $order [dict get $expected_chains $index]
+    if {$order ne $new_order} { error "restitch: chain $index traces differently from the order wired" }
+    if {[lsort [dict get $chain_orders $index]] ne [lsort $order]} { error "restitch: chain $index changed its flops" }
+    incr changes_after [leaf_changes $order]
+}
+puts "restitch: [dict size $new_orders] chains, $chain_flops flops, leaf changes before $changes_before after $changes_after,\
+    $moved SI pins moved, $removed link buffers removed"
