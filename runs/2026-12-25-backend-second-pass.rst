@@ -54,10 +54,10 @@ none is left::
      - 195 / 139
      - 160 / 103
      - 88 / 58
-   * - Hold buffers after the tree
+   * - Hold buffers after the tree (``RSZ-0032``, last pass only; see the note below)
      - 14,526
      - 13,318
-     - 1,359
+     - 1,359 (12,759 by instance count)
    * - Setup after the tree, WNS / TNS (ps)
      - -627 / -4,949
      - -101 / -2,406
@@ -67,8 +67,12 @@ none is left::
      - 
      - 37,747
 
-The 2,318 balancing buffers cost less area than the hold buffers that they
-save. The remaining skew is the east's late leaves above the percentile.
+Note added later: the hold buffer counts above were read from the
+``RSZ-0032`` message, which counts the last repair pass only. Counted by
+instance name in the saved databases, ``backend-3`` holds 12,759 hold
+buffers after the tree and 14,250 after global route, so balancing did not
+cut the hold buffers as first written here (see
+:doc:`2026-12-25-rtl-freeze`). The remaining skew is the east's late leaves above the percentile.
 
 Global route
 ------------
@@ -130,9 +134,9 @@ as before.
    * - Hold at global route, SS / FF (ps)
      - -0.4 / -7.1
      - -2.0 / -4.9
-   * - Hold buffers, tree and global route
-     - 1,359 and 1,492
-     - 231 and 961
+   * - Hold buffers, tree and global route (``RSZ-0032``; see the note below)
+     - 1,359 and 1,492 (12,759 and 1,491 by instance count)
+     - 231 and 961 (13,090 at the tree by instance count)
    * - Global route overflow, run time
      - 0, 5 min 29 s
      - 0, 55 s

@@ -74,11 +74,37 @@ OpenROAD (cells and macros).
      - 
      - 
 
+   * - ``skid-1``
+     - global route
+     - -57.6
+     - -137.9
+     - +11.9 / -4.6
+     - 0
+     - 
+     - 37,857
+   * - ``scan-1``
+     - placement, stopped
+     - -96.9
+     - -188.2
+     - not timed
+     - not routed
+     - 
+     - 35,933
+   * - ``restitch-1``
+     - clock tree
+     - -61.2
+     - -1,503
+     - +8.5 / +6.1
+     - not routed
+     - 
+     - 37,340
+
 Records:
 
 * ``trial-1`` and ``trial-2``: :doc:`2026-12-24-trial-placement`
 * ``backend-1``: :doc:`2026-12-24-backend-first-pass`
 * ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
+* ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
@@ -102,6 +128,11 @@ lock,design,bench,coverage,mutants``):
      - 
      - 10
    * - ``function2``
+     - PARTIAL, all passed
+     - 422.5 Gb/s
+     - 65 cycles
+     - 6
+   * - ``skid-function`` (the frozen RTL)
      - PARTIAL, all passed
      - 422.5 Gb/s
      - 65 cycles
