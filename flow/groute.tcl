@@ -27,12 +27,19 @@ foreach net [[ord::get_db_block] getNets] {
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# The repair commands reroute their own changes. An incremental session of ours around them stopped twice
+# with an edge usage of 65535 (GRT-0228, GRT-0229), so ours only spans each legalization.
 estimate_parasitics -global_routing
 report_corners groute_before_repair
-global_route -start_incremental
 repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental
+
+estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
