@@ -39,11 +39,6 @@ reason = "scan chains are stitched after placement; scan_out is tied low in the 
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["hrd_addr[0]", "hrd_addr[1]", "hrd_addr[2]", "hrd_addr[3]", "hrd_addr[4]", "hrd_addr[5]"]
-reason = "host reads are 64-byte aligned, so the low six address bits are always zero"
-
-[[allow]]
 what = "unread_input"
 names = ["cpl_tlast", "reg_addr[0]", "reg_addr[1]"]
 reason = "beats are counted by tag, so cpl_tlast is accepted and not used; registers are 32-bit words, so the byte offset is not decoded"
