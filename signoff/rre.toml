@@ -64,3 +64,12 @@ reason = "request fields held in reg_clk flops until reg_ack, taken into clk whe
 scheme = "qualified"
 from = ["u_regs.response_read_data[*]_reg"]
 reason = "read data held in clk flops while the response toggle crosses, taken into reg_rdata on the synchronized toggle"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# scan_en is held low in func, so the scan ports carry nothing there. The func SDC times them at the mean
+# clock arrival with no outside delay, which keeps the chain ends constrained without claiming a budget.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
