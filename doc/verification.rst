@@ -202,7 +202,7 @@ The sign-off mutation run ``function2`` drew 30 mutants over all modules and
 20 in control logic and passed both bars. Six survive, and each is listed
 here with what is known of it. The run ``skid-function`` on the frozen RTL
 caught 27 of 30 and 17 of 20. Its three mutants in the segmenter's skid
-entry were caught, and its six survivors lie in the same lines of
+entry were caught, and its six survivors lie, as in ``function2``, in
 ``rre_reg_port``, ``rre_rf_128x64``, ``rre_tag_state`` and ``rre_release``.
 
 .. list-table::

@@ -98,6 +98,14 @@ OpenROAD (cells and macros).
      - not routed
      - 
      - 37,340
+   * - ``backend-6``
+     - GDS and whole sign-off run, route stopped after one iteration
+     - -13.6 extracted (0.0 at global route)
+     - -21.5
+     - -1.6 / -8.1 extracted
+     - 0
+     - 16,733 router markers
+     - 37,407 at global route
 
 Records:
 
@@ -105,6 +113,7 @@ Records:
 * ``backend-1``: :doc:`2026-12-24-backend-first-pass`
 * ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
+* ``backend-6``: :doc:`2026-12-25-backend-6`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -8,35 +8,40 @@ releases them in request order as READ response packets with BTH and AETH.
 A poisoned or uncorrectable chunk turns its packet into a NAK or stomps it
 and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
-![Placed rre, run trial-2](runs/trial-2-placement.png)
+![Layout of rre, run backend-6, routed one iteration](runs/backend-6-layout.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow from synthesis to GDS are in place. Scan stitching, clock trees with
-split and balanced clock gates, and global routing with no overflow have
-run on the current RTL; the first detailed route, GDS and whole sign-off run
-are still open (see below).
+The design is **not signed off**. The RTL is frozen (see the
+specification, section Floorplan), and the flow from synthesis to GDS is in
+place. On the frozen RTL, scan stitching, the clock trees, the scan reorder
+by clock leaf and global routing meet setup and hold at both corners with
+no overflow (run `backend-6`). Detailed routing is the open step: its first
+iteration alone takes about half an hour, and the first whole sign-off run
+routed one iteration only (see below).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench throughput, 1.0 us round trip | at least 400 Gb/s | 422.5 Gb/s | signoff `function2` |
-| 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `function2` |
-| Staging read to response port | at most 7 cycles | held by the RTL assertion in every bench run | signoff `function2` |
-| Line and branch coverage | 90% | passed | signoff `function2` |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed, 6 survivors listed in the verification notes | signoff `function2` |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,363 | `trial-2` |
-| SLVT share | at most 35% | 6.9% at synthesis | `trial-2` |
-| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -42.0 ps, TNS -197.6 ps | `trial-2` |
-| Core, 1.7:1 from 52% | derived | 336.96 x 198.72 um | `trial-2` |
-| Global route of the placement | no overflow in the channels | no tile over capacity, channels 70 to 95% | `trial-2` |
-| Clock skew, `clk` after the tree | 30 ps at port registers | 88 ps at SS, 58 ps at FF | `backend-3` |
-| Hold buffers, tree and global route | as few as the tree allows | 231 and 961 | `backend-4` |
-| Setup at SS after global route | sign-off 0 | WNS -41.5 ps, TNS -3,669 ps | `backend-5` |
-| Hold after global route, SS / FF | sign-off 0 | +3.0 / -13.5 ps | `backend-5` |
-| Global route overflow | none | 0 | `backend-3` to `backend-5` |
+| Bench throughput, 1.0 us round trip | at least 400 Gb/s | 422.5 Gb/s | signoff `skid-function` |
+| 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
+| Staging read to response port | at most 7 cycles | held by the RTL assertion in every bench run | signoff `skid-function` |
+| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; 6 survivors listed in the verification notes | signoff `skid-function` |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,890 | `skid-1` |
+| SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
+| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -47.6 ps, TNS -155.0 ps | `skid-1` |
+| `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
+| Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
+| Clock skew, `clk` after the tree | 30 ps at port registers | 122 ps at SS, 94 ps at FF | `backend-6` |
+| Hold buffers, tree and global route | as few as the tree allows | 7,961 and 558 | `backend-6` |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS 0.0 ps, hold +17.8 ps (FF +7.6 ps) | `backend-6` |
+| Global route overflow | none | 0 | `backend-6` |
+| Detailed route | no violation | 16,733 after the first iteration, where it was stopped | `backend-6` |
+| Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
 | Staging read to response port, measured | at most 7 cycles | 7 (`make latency-bound`) | workload, random and back-pressure runs |
-| Setup and hold after routing, IR drop, DRC, LVS | sign-off | not run | |
+| Static IR drop | at most 2.5% | 2.54% | `backend-6` |
+| Power | estimate 91 to 101 mW | 138.4 mW | `backend-6` |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 18 checks passed; rtl, structure, routing, ir, drc, lvs, slack, electrical and sdc failed; clocks open | `backend-6` |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -73,25 +78,30 @@ package).
 | `make model` | Both Murphi models and their counterexample variants (outside CI) |
 | `make place`, `make groute` | The flow up to a stage, each stage saved as a database in `build/flow/` |
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
-| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; not yet completed once) |
+| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ROUTE_END_ITER=N` stops detailed routing after iteration N, as in `backend-6`) |
 
-A clean `make ci` took 39 minutes on 15 cores. `build/` may be a link to a cache folder. Every stage depends on the content
+A clean `make ci` took 34 minutes on 15 cores, beside a detailed route. `build/` may be a link to a cache folder. Every stage depends on the content
 of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-Each miss stands in `signoff/pending` with its figure. The main ones:
+Each miss of the sign-off run stands in `signoff/pending` with its figure.
+The main ones, all from `backend-6`:
 
-- No routed database, GDS or whole sign-off run exists yet. Detailed
-  routing of `backend-3` (84,300 cells, 8 threads) left 22,117 violations,
-  mostly on M2 and M3, after its first iteration of 1.5 hours and was
-  stopped in the second, so setup and hold after routing, IR drop, DRC,
-  LVS, equivalence and gate-level simulation are unmeasured, and `make
-  signoff` has not completed once.
-- Setup misses by up to 42 ps at global route (`backend-5`). In `backend-4` the worst paths were the
-  ingress tag lookup, `hrd_ready` into the segmenter's state (the ready
-  input should drive output enables only, which needs a register stage in
-  the RTL), and the tag-state scan.
-- The RTL is not frozen, because the `hrd_ready` change above is still due.
-- Six mutants survive the bench; each is listed with its reason in the
-  verification notes.
+- Detailed routing. The first iteration takes about 30 minutes at 8
+  threads and leaves about 16,700 violations, mostly at the cell pins on
+  M2 and M3, and the second took more than 85 minutes in `backend-3`. The
+  first whole sign-off run therefore routed one iteration only
+  (`ROUTE_END_ITER=0`), so LVS finds 898 shorts, DRC about 220 violations,
+  and the router's own check all of its markers.
+- Timing on the extracted parasitics of that route misses by 13.6 ps
+  (setup, 3 endpoints) and 8 to 13 ps (hold, up to 20 endpoints), and 126
+  data pins and 16 clock pins are over their slew limits. Global route had
+  met setup and hold.
+- The `rtl` check reports 1,758 registers as differing from the RTL, while
+  the final netlist is proved equal to the synthesized one and the
+  gate-level bench passes. The cause is not yet found.
+- Static IR drop is 2.54% at the tag table macro, against 2.5%.
+- `clk` skew after the tree is 122 ps at SS, and 11 port registers lie
+  3.3 ps beyond the port skew bar.
+- Six mutants survive the bench; each is listed in the verification notes.
