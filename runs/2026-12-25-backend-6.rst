@@ -166,3 +166,37 @@ the synthesized one (``equiv``) and the gate-level bench passes
 netlist as the check reads them. Its ``points.txt`` lists 40 registers
 found in one design only (for example ``u_intake.read_pointer`` in the
 netlist, ``u_release.bank_header`` bits in the RTL).
+
+The project's own scripts ran after the command, in the same ``make
+signoff`` (97 minutes in all):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Script
+     - Result
+     - Figures
+   * - ``scan-shift``
+     - PASS
+     - every chain of the reordered final netlist, 256 bits each, 0 wrong
+   * - ``scan-shift-test``
+     - PASS
+     - a cut link in chain 5 is rejected
+   * - ``four-state-sim``
+     - PASS
+     - 114 register reads, no unknown output
+   * - ``cell-mix``
+     - PASS
+     - 78,294 cells in the final database (1.57 times the planned 50,000),
+       SLVT 4.6%
+   * - ``check-floorplan-final``
+     - FAIL
+     - the script stopped with a Tcl error in its routing-layer section,
+       which had never run on a routed database (``dbWire`` has no
+       ``getShapes``). Fixed afterwards with a wire path iterator; run by
+       hand on the same final database it passes (utilization 55.9%). That
+       section has no negative case yet.
+   * - ``latency-bound``
+     - PASS
+     - 7 cycles at most over the workload, random and back-pressure runs

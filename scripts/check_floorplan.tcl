@@ -227,10 +227,18 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[regexp {^M([0-9])$} [$layer getName] -> level] && $level > $signal_top} {
-            fail "signal net [$net getName] uses [$layer getName]"
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set layers {}
+    while {[$paths getNextPath $path]} {
+        lappend layers [[$path cget -layer] getName]
+        while {[$paths getNextShape $path_shape]} { lappend layers [[$path_shape cget -layer] getName] }
+    }
+    foreach layer [lsort -unique $layers] {
+        if {[regexp {^M([0-9])$} $layer -> level] && $level > $signal_top} {
+            fail "signal net [$net getName] uses $layer"
             break
         }
     }
