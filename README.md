@@ -104,4 +104,9 @@ The main ones, all from `backend-6`:
 - Static IR drop is 2.54% at the tag table macro, against 2.5%.
 - `clk` skew after the tree is 122 ps at SS, and 11 port registers lie
   3.3 ps beyond the port skew bar.
+- The final database holds 78,294 cells, 1.57 times the planned 50,000
+  (ceiling 100,000), of which about 8,500 are hold buffers.
+- The own floorplan check of the final database stopped with a script error
+  in `backend-6`; the fix is committed and passes on that database when run
+  by hand, but has not yet run inside `make signoff`.
 - Six mutants survive the bench; each is listed in the verification notes.
