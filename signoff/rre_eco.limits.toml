@@ -103,3 +103,8 @@ min = 400
 [[goal]]
 figure = "bench_packet_cycles"     # first to last beat of a 4 KB packet, inclusive
 max = 65
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # frozen die 341.28 x 203.04 um, core 336.96 x 198.72 um at 52% starting utilization
+max = 69294
