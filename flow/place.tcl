@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/util.tcl
+source flow/legalize.tcl
 
 load_stage pdn
 set_dont_use $dont_use
@@ -15,7 +16,7 @@ foreach port {scan_en test_mode} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 report_stage global_place
 save_stage global_place
@@ -27,7 +28,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 # LEGALIZATION
 # A wider search than the default lets a cell that global placement left in a
 # pocket between macro halos find a legal site.
-detailed_placement -max_displacement {2000 400}
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/util.tcl
+source flow/legalize.tcl
 
 load_stage place
 set_dont_use $dont_use
@@ -183,7 +184,7 @@ puts "stitch: $stitched flops on 16 chains"
 # The links from the ports to the far strips are long, so they get buffers and sizing here.
 estimate_parasitics -placement
 repair_design
-detailed_placement -max_displacement {2000 400}
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
