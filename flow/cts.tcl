@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/util.tcl
+source flow/legalize.tcl
 source flow/corners.tcl
 
 load_corners scan
@@ -70,11 +71,11 @@ foreach gate [$block getInsts] {
     }
 }
 puts "cts: $gates_before clock gates split into $gates_after"
-detailed_placement -max_displacement {2000 400}
+legalize
 
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. Their
-# clock pins leave the net for the build and then join the leaf net of the nearest register of the same clock.
+# clock pins leave the net for the build and are fed from the register tree once it is balanced.
 set macro_clocks {}
 foreach inst [macro_instances] {
     foreach iterm [$inst getITerms] {
@@ -103,12 +104,7 @@ foreach inst [macro_instances] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets
 
-foreach {iterm flop} $macro_clocks {
-    $iterm connect [[$flop findITerm CLK] getNet]
-}
-puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins on register leaf nets"
-
-detailed_placement -max_displacement {2000 400}
+legalize
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -188,7 +184,99 @@ for {set round 1} {$round <= 5} {incr round} {
     estimate_parasitics -placement
 }
 
-detailed_placement -max_displacement {2000 400}
+
+# SRAM CLOCKS
+# An SRAM holds its inputs for 50 ps at every corner, and its write data comes straight from registers.
+# Joined to a register's leaf, the SRAMs took about 2,500 delay buffers on those inputs. Each SRAM clock pin
+# now gets a buffer of its own, fed from the tree node that brings it about 70 ps ahead of the mean register
+# at the slow corner (about 45 ps at the fast one). Read data leaves an SRAM 218 ps after its clock, so the
+# earlier clock costs no hold there and adds setup margin.
+set macro_advance_ps 70.0
+set macro_buffer_ps 22.0
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc slow_arrival {pin_name} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+set register_times {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    lappend register_times [expr {[dict get $corners slow] * 1e12}]
+}
+set macro_target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $macro_advance_ps}]
+set macro_index 0
+foreach {iterm flop} $macro_clocks {
+    set net [[$flop findITerm CLK] getNet]
+    set chosen $net
+    set chosen_error inf
+    while 1 {
+        set driver NULL
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver [$load getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set error [expr {abs([slow_arrival [$driver getName]/Y] + $macro_buffer_ps - $macro_target)}]
+        if {$error < $chosen_error} {
+            set chosen $net
+            set chosen_error $error
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    incr macro_index
+    set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_$macro_index]
+    set buffer_net [odb::dbNet_create $block macro_clock_net_$macro_index]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $chosen
+    [$buffer findITerm Y] connect $buffer_net
+    $iterm connect $buffer_net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+}
+
+legalize
+
+# The new buffer's delay is only estimated above, so an SRAM that still comes late moves its buffer up the
+# tree one level a round.
+proc pin_arrival {iterm corner} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set moved 0
+    foreach {iterm flop} $macro_clocks {
+        if {[pin_arrival $iterm slow] < $macro_target + 10.0} continue
+        set buffer_input NULL
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} { set buffer_input [[$load getInst] findITerm A] }
+        }
+        if {$buffer_input eq "NULL"} continue
+        set driver NULL
+        foreach load [[$buffer_input getNet] getITerms] {
+            if {[$load isOutputSignal]} { set driver [$load getInst] }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set parent [[$driver findITerm A] getNet]
+        $buffer_input disconnect
+        $buffer_input connect $parent
+        incr moved
+    }
+    puts "cts: SRAM clock round $round, $moved buffers moved up"
+    if {!$moved} break
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {iterm flop} $macro_clocks {
+    puts [format "cts: %s/%s at %.1f ps slow, %.1f ps fast, target %.1f ps slow" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [pin_arrival $iterm slow] [pin_arrival $iterm fast] $macro_target]
+}
 
 source flow/restitch.tcl
 
@@ -203,10 +291,16 @@ report_corners cts_balanced
 # REPAIR
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
+# The kit's delay cells are barred with the other thin cells, but one HB4xp67 holds about as long as
+# several unit buffers, so hold repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set hold_cells [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
+puts "cts: [llength $hold_cells] hold cells"
 
 # LEGALIZATION
-detailed_placement -max_displacement {2000 400}
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/util.tcl
+source flow/legalize.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
@@ -33,14 +34,20 @@ estimate_parasitics -global_routing
 report_corners groute_before_repair
 repair_design
 global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
+legalize
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 5
+# The kit's delay cells are barred with the other thin cells, but one HB4xp67 holds about as long as
+# several unit buffers, so hold repair may use them.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+set hold_cells [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]
+puts "groute: [llength $hold_cells] hold cells"
 global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
+legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
 check_placement -verbose
