@@ -27,9 +27,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# TAG TABLE GRID
+# The tag table draws about 11 mA (7.6 mW in run backend-6) from 280 um2, the densest load on the die, and
+# the core straps cross it once for each rail. Its own grid puts M5 straps at a fifth of the core pitch over it.
+define_pdn_grid -name tag_table -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} \
+    -cells fakeregfile_128x64
+add_pdn_stripe -grid tag_table -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag_table -layers {M4 M5}
+add_pdn_connect -grid tag_table -layers {M5 M6}
+
 # MACRO GRID
 # The SRAM supply pins are M4 rails across the whole macro; the M5 straps above pick them up.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -cells $macro_masters
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -cells {fakeram7_256x256 fakeram_256x64}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
