@@ -223,18 +223,25 @@ foreach inst $macros {
 
 # ROUTING LAYERS
 set signal_top 7
+set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    incr routed
     set paths [odb::dbWirePathItr]
     $paths begin $wire
     set path [odb::dbWirePath]
     set path_shape [odb::dbWirePathShape]
     set layers {}
+    set keepout_layers {}
     while {[$paths getNextPath $path]} {
         lappend layers [[$path cget -layer] getName]
-        while {[$paths getNextShape $path_shape]} { lappend layers [[$path_shape cget -layer] getName] }
+        while {[$paths getNextShape $path_shape]} {
+            set layer [[$path_shape cget -layer] getName]
+            lappend layers $layer
+            if {[overlaps [$path_shape cget -shape] {*}$keepout]} { lappend keepout_layers $layer }
+        }
     }
     foreach layer [lsort -unique $layers] {
         if {[regexp {^M([0-9])$} $layer -> level] && $level > $signal_top} {
@@ -242,7 +249,11 @@ foreach net [$block getNets] {
             break
         }
     }
+    if {[llength $keepout_layers]} {
+        fail "signal net [$net getName] is routed in the keep-out on [lsort -unique $keepout_layers]"
+    }
 }
+puts "routed signal nets $routed"
 foreach net {VDD VSS} {
     set layers {}
     set supply [$block findNet $net]

@@ -1,33 +1,60 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
+stage=${1:-place}
 build=build/flow
-mkdir -p $build/cases
-declare -A expected=(
-    [moved_pin]='port rsp_tdata\[5\] is on the west edge, not east'
-    [mirrored_macro]='is MY, not R0'
-    [cell_in_keepout]='lies in the keep-out'
-)
+declare -A expected
+case $stage in
+    place)
+        cases=$build/cases
+        expected=(
+            [moved_pin]='port rsp_tdata\[5\] is on the west edge, not east'
+            [mirrored_macro]='is MY, not R0'
+            [cell_in_keepout]='lies in the keep-out'
+            [wire_on_m8]='signal net cpl_tdata\[0\] uses M8'
+            [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
+        )
+        ;;
+    final)
+        cases=$build/cases/final
+        expected=(
+            [wire_on_m8]='signal net cpl_tdata\[0\] uses M8'
+            [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
+        )
+        ;;
+    *)
+        echo "unknown stage $stage"
+        exit 1
+        ;;
+esac
+mkdir -p $cases
 openroad="openroad -no_init -exit -threads ${FLOW_THREADS:-8}"
 passed=0
 failed=0
 
-if $openroad scripts/check_floorplan.tcl > $build/cases/clean.log 2>&1; then
-    echo "clean: accepted"
-    passed=$((passed + 1))
+# The wire cases mean something only if the clean run read routed wires.
+if CHECK_ODB=$build/$stage.odb $openroad scripts/check_floorplan.tcl > $cases/clean.log 2>&1; then
+    if [ $stage = final ] && ! grep -q '^routed signal nets [1-9]' $cases/clean.log; then
+        echo "clean: accepted, but no routed wire was read, see $cases/clean.log"
+        failed=$((failed + 1))
+    else
+        echo "clean: accepted"
+        passed=$((passed + 1))
+    fi
 else
-    echo "clean: rejected, see $build/cases/clean.log"
+    echo "clean: rejected, see $cases/clean.log"
     failed=$((failed + 1))
 fi
 
 for name in "${!expected[@]}"; do
-    log=$build/cases/$name.log
-    if ! $openroad tests/cases/$name.tcl > $build/cases/$name.make.log 2>&1; then
+    odb=$cases/$name.odb
+    log=$cases/$name.log
+    if ! CASE_ODB=$build/$stage.odb CASE_OUT=$odb $openroad tests/cases/$name.tcl > $cases/$name.make.log 2>&1; then
         echo "$name: could not build the case"
         failed=$((failed + 1))
         continue
     fi
-    if CHECK_ODB=$build/cases/$name.odb $openroad scripts/check_floorplan.tcl > $log 2>&1; then
+    if CHECK_ODB=$odb $openroad scripts/check_floorplan.tcl > $log 2>&1; then
         echo "$name: accepted, but must fail"
         failed=$((failed + 1))
     elif grep -q "FAIL .*${expected[$name]}" $log; then
