@@ -262,8 +262,11 @@ when an earlier one failed. Each has a negative case that must fail.
      - ``cell-mix-test``
    * - ``check-floorplan-final``
      - Utilization (fillers left out), keep-out, pin sides, macro places and
-       routing layers of the final database.
-     - ``check-floorplan-test`` on the placed database
+       routing layers of the final database. No routed signal shape may lie
+       above M7 or in the keep-out.
+     - ``check-floorplan-final-test``: a wire on M8 and one in the keep-out,
+       each planted in the final database. ``check-floorplan-test`` plants
+       the same wires and the placement faults in the placed database.
    * - ``latency-bound``
      - The largest number of ``rsp_tready`` cycles from a staging read to
        the port, over every payload byte of the workload, random and

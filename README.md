@@ -107,6 +107,7 @@ The main ones, all from `backend-6`:
 - The final database holds 78,294 cells, 1.57 times the planned 50,000
   (ceiling 100,000), of which about 8,500 are hold buffers.
 - The own floorplan check of the final database stopped with a script error
-  in `backend-6`; the fix is committed and passes on that database when run
-  by hand, but has not yet run inside `make signoff`.
+  in `backend-6`. The fix and its routed negative cases
+  (`check-floorplan-final-test`) pass on that database when the two targets
+  are run by themselves, but have not yet run inside `make signoff`.
 - Six mutants survive the bench; each is listed in the verification notes.
