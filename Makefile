@@ -18,3 +18,6 @@ include flow/Makefile.inc
 
 # OWN CHECKS
 include flow/checks.mk
+
+# HAND-OFF VIEWS
+include flow/handoff.mk
