@@ -7,6 +7,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# HAND-OFF
+[[rebuilt]]
+committed = "doc/rre_pins.csv"
+built = "build/handoff/rre/rre_pins.csv"
+
 # MODES
 [[mode]]
 name = "func"
