@@ -57,7 +57,7 @@ typical-only Liberty views are estimates.
 | `flow/` | Tcl flow library, one script per stage, driven by `flow/Makefile.inc` |
 | `scripts/`, `tests/` | The project's own checks and their negative cases |
 | `signoff/` | Sign-off configuration and the open items in `signoff/pending` |
-| `doc/` | Specification, interface, protocol notes, verification plan, review table |
+| `doc/` | Specification, interface, protocol notes, verification plan, review table, integration notes and the pin order |
 | `runs/` | Run table and run records |
 
 ## Tools
@@ -78,7 +78,8 @@ package).
 | `make model` | Both Murphi models and their counterexample variants (outside CI) |
 | `make place`, `make groute` | The flow up to a stage, each stage saved as a database in `build/flow/` |
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
-| `make signoff` | The whole flow to GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ROUTE_END_ITER=N` stops detailed routing after iteration N, as in `backend-6`) |
+| `make signoff` | The whole flow to GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ROUTE_END_ITER=N` stops detailed routing after iteration N, as in `backend-6`) |
+| `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, SDC per mode and pin order of a level in `build/handoff/LEVEL/` (`HANDOFF_LEVEL=rre` by default), described in `doc/integration.rst` |
 
 A clean `make ci` took 34 minutes on 15 cores, beside a detailed route. `build/` may be a link to a cache folder. Every stage depends on the content
 of its inputs, so a fresh checkout rebuilds everything from committed files.
