@@ -142,6 +142,38 @@ proc delay_clock_pin {inst stages} {
     }
 }
 
+# A tree buffer that drives registers and other tree buffers together is delayed only for its registers:
+# delayed whole, it made the leaves below it late (up to 534 ps in one trial, 80 ps past the mean).
+proc delay_registers {driver stages} {
+    global balance_master balance_count
+    set output NULL
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set registers {}
+    set register_iterm NULL
+    set others 0
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output} continue
+        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
+            lappend registers [get_pins [[$load getInst] getName]/CLK]
+            set register_iterm $load
+        } else {
+            incr others
+        }
+    }
+    if {!$others || ![llength $registers]} {
+        delay_clock_pin $driver $stages
+        return
+    }
+    incr balance_count
+    insert_buffer -load_pins $registers -buffer_cell $balance_master \
+        -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
+    if {$stages > 1} {
+        delay_clock_pin [leaf_driver $register_iterm] [expr {$stages - 1}]
+    }
+}
+
 for {set round 1} {$round <= 5} {incr round} {
     set leaf_times [dict create]
     set gate_times [dict create]
@@ -174,7 +206,7 @@ for {set round 1} {$round <= 5} {incr round} {
         foreach entry $means {
             lassign $entry driver mean
             if {$mean >= $target - $balance_window_ps} continue
-            delay_clock_pin $driver [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
+            delay_registers $driver [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
         }
     }
     set inserted [expr {$balance_count - $before}]
