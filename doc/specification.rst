@@ -301,6 +301,66 @@ A staging read spends 240 ps in the macro and leaves about 430 ps for the
 first row-group mux and the wire to the channel register. The transit stage
 crosses up to 210 um from the channels to the east region.
 
+Clock tree
+----------
+
+The ``clk`` tree is built from ``BUFx12`` buffers with the clock wires timed
+on M5, and then balanced in our own steps:
+
+* Each clock gate is split by location into copies that drive at most 32
+  registers, so that a gate sits among its registers.
+* The gated subtrees are delayed as a whole, and single leaves are then
+  delayed in 20 ps steps until each leaf's mean arrival at SS is within
+  25 ps of the 97th percentile of the leaves. A tree buffer that drives
+  registers and other tree buffers together is delayed for its registers
+  only, since delaying it whole makes the leaves below it late.
+* The SRAM clock pins are left out of the build and then fed, each by a
+  ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
+  ahead of the mean register at SS. An SRAM needs 50 ps of input hold at every
+  corner, and its write data comes straight from registers. With the SRAMs on
+  register leaves, about 2,500 delay buffers held those inputs. The read data
+  leaves an SRAM 218 ps after its clock, so the earlier clock costs no hold
+  there and adds the same margin to the read paths.
+
+The targets follow from the port skew rule, under which every register on a
+port path must lie within 5% of the period (45 ps) of the mean arrival at
+every corner, and from the 60 ps limit on clock pin slew at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at SS
+     - Target
+     - Trial ``ctstest`` after the tree
+   * - Mean register arrival
+     - 500 ps at most
+     - 468 ps
+   * - Register arrivals around the mean
+     - within 45 ps
+     - 440 to 507 ps (-28 / +39)
+   * - SRAM arrivals ahead of the mean
+     - 50 to 110 ps
+     - 365 to 400 ps (68 to 103 ps ahead)
+
+The insertion delay is about 150 ps above the 300 ps that a plain ``BUFx12``
+tree of this size reaches, because the balancing lifts every leaf to the
+97th percentile. We accept that. With the scan reorder, the SRAM clocks and
+the kit's delay cells it took the hold cells at the tree from 13,088 (run
+``backend-3``) to 3,185 (trial ``ctstest``).
+
+Timing margins
+~~~~~~~~~~~~~~
+
+The flow times both corners with the 5% derates of the constraints and
+repairs setup with no margin and hold with 10 ps at both corners, after the
+tree and again after global routing. Extracted parasitics after detailed
+routing moved some hold paths by up to 30 ps from their global-route estimate
+in run ``backend-6``, mostly on port paths, and the 10 ps cover the bulk of
+that shift without a buffer on every short path. The last report of the
+flow reads the extracted parasitics of each corner and must agree with the
+sign-off figures within a few ps.
+
 Floorplan
 ---------
 
@@ -361,10 +421,92 @@ Power
 Rails are on M1 and M2, straps on M5 and M6 cover the macros' M4 supply
 pins, and the mesh climbs to M9. The grid is fed as the NIC's bump map feeds
 it, one VDD and one VSS bump every 50 um in each direction, and each bump is
-modeled by the points of the M9 straps under its 16 um pad. The macros
-draw 41 mW (4 mW for each 256x256 and 1.5 mW for each smaller macro), and the
-logic is estimated at 50 to 60 mW. At 2.5% of the supply the drop limit is
-17.5 mV at 0.7 V.
+modeled by the points of the M9 straps under its 16 um pad. At 2.5% of the
+supply the drop limit is 17.5 mV at 0.7 V.
+
+The tag table has a grid of its own, with M5 straps at 1.08 um over it in
+place of the core pitch of 5.4 um. In run ``backend-6`` it drew 7.6 mW
+(about 11 mA) from 280 um2, ten times the density of a staging macro, while
+the core grid crossed it with one M5 strap for each rail. It was the only
+point over the limit (17.8 mV, 2.54%), with 12.9 mV at the worst cell next
+to it. Eight straps for each rail carry that current with 352 vias to the
+macro's M4 rails in place of 44.
+
+We planned 91 to 101 mW, with 41 mW for the macros (4 mW for each 256x256
+and 1.5 mW for each smaller macro) and 50 to 60 mW for the logic. The
+sign-off run of ``backend-6`` gives 138.4 mW on the workload at TT. The logic
+takes 50.8 mW of it, inside the estimate. The excess is in the macros, which
+that figure counts twice: the sign-off adds the planned figure to each macro
+and also takes the power of the kit's SRAM views. Those views charge
+1.345 pJ on every clock edge whether or not the macro is enabled, which is
+about 3 mW for each of the 15 macro clock pins at 1.1 GHz. Every macro
+figure is therefore an estimate.
+
+.. list-table:: Power of ``backend-6`` on the workload, in mW
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Group
+     - Cells
+     - TT (sign-off)
+     - SS
+   * - Macros, planned figure added by the sign-off
+     - 14
+     - 41.0
+     - 41.0
+   * - Macros, kit views
+     - 14
+     - 44.8
+     - 44.8
+   * - Clock tree buffers
+     - 1,996
+     - 14.7
+     - 11.8
+   * - Clock balancing buffers
+     - 1,826
+     - 4.9
+     - 4.0
+   * - Clock gates and dummy loads
+     - 1,299
+     - 0.9
+     - 0.8
+   * - Flop clock pins
+     - 12,880
+     - 11.3
+     - 9.2
+   * - Sequential, data and outputs
+     -
+     - 5.2
+     - 4.2
+   * - Hold buffers
+     - 8,519
+     - 2.3
+     - 1.8
+   * - Other repair and port buffers
+     - 6,618
+     - 5.3
+     - 4.3
+   * - Combinational logic
+     - 45,156
+     - 6.0
+     - 4.8
+   * - Leakage, macros and logic
+     -
+     - 1.9
+     - 2.6
+   * - Total
+     -
+     - 138.4
+     - 129.4
+
+The breakdown comes from OpenROAD's power report on the final database of
+``backend-6`` with the sign-off's parasitics and workload activity, whose
+total matches the sign-off figure before the planned macro power is added.
+The clock takes 31.8 mW of the 50.8 mW of logic. The parts that cost more
+than they need are the tree buffers, which spend 8.6 mW inside the cells
+against 6.0 mW to drive the clock wires and pins, and the balancing buffers
+at 4.9 mW. The hold buffers cost little power, but were 11% of the cells;
+later runs hold with fewer and larger delay cells.
 
 Kit update
 ----------
