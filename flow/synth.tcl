@@ -15,7 +15,9 @@ setattr -unset init
 hierarchy -check -top $design_name
 
 # COARSE AND FINE
-synth -top $design_name -run :check -noabc -extra-map $lcu_map
+# memory_dff is kept out (-nordff), as it folds the read address flop of an array into the read port and
+# brings it back unnamed, and the RTL check then finds no partner for the RTL's register.
+synth -top $design_name -run :check -noabc -nordff -extra-map $lcu_map
 
 # Each flop is named after the register bit that it holds in its own module, before flattening
 # merges that wire with the port it drives and the name moves to the parent.
