@@ -14,10 +14,89 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design_name
 
-# COARSE AND FINE
-# memory_dff is kept out (-nordff), as it folds the read address flop of an array into the read port and
-# brings it back unnamed, and the RTL check then finds no partner for the RTL's register.
-synth -top $design_name -run :check -noabc -nordff -extra-map $lcu_map
+# COARSE
+# These are the steps of synth with two changes, so that every RTL register keeps a flop of its own name
+# for the RTL check. memory_dff is not run, as it folds the read address flop of an array into the read
+# port and brings it back unnamed. opt_dff gets -keepdc, as a flop without reset whose D simplifies to a
+# constant would otherwise be replaced by that constant, which the RTL holds only after its first load.
+proc did_something {} {
+    return [string match true* [tee -q -s result.string scratchpad -get opt.did_something]]
+}
+
+# opt with -keepdc given to opt_dff alone. opt -keepdc also hands it to opt_expr, which then keeps the
+# full width of the arithmetic and took 22 GB and 17 minutes.
+proc opt_keep_flops {args} {
+    set expr_args {}
+    set reduce_args {}
+    set dff_args {-keepdc}
+    set clean_args {}
+    if {"-full" in $args} {
+        set expr_args -full
+        set reduce_args -full
+    }
+    foreach option {-nodffe -nosdff} {
+        if {$option in $args} { lappend dff_args $option }
+    }
+    if {"-purge" in $args} { set clean_args -purge }
+
+    if {"-fast" in $args} {
+        while 1 {
+            opt_expr {*}$expr_args
+            opt_merge
+            scratchpad -unset opt.did_something
+            opt_dff {*}$dff_args
+            if {![did_something]} break
+            opt_clean {*}$clean_args
+        }
+        opt_clean {*}$clean_args
+        return
+    }
+
+    opt_expr {*}$expr_args
+    opt_merge -nomux
+    while 1 {
+        scratchpad -unset opt.did_something
+        opt_muxtree
+        opt_reduce {*}$reduce_args
+        opt_merge
+        if {"-full" in $args} { opt_share }
+        opt_dff {*}$dff_args
+        opt_clean {*}$clean_args
+        opt_expr {*}$expr_args
+        if {![did_something]} break
+    }
+}
+
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt_keep_flops -nodffe -nosdff
+fsm
+opt_keep_flops
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt_keep_flops
+memory -nomap -nordff
+opt_clean
+
+# FINE
+opt_keep_flops -fast -full
+
+memory_map
+opt_keep_flops -full
+
+# The counter array has 11 words and is mapped as 16. The five words that are never written hold
+# their undefined start state, so they are removed like any such word of an array.
+opt_dff {n:$memory*}
+
+techmap -map +/techmap.v -map $lcu_map
+opt_keep_flops -fast
+check
 
 # Each flop is named after the register bit that it holds in its own module, before flattening
 # merges that wire with the port it drives and the name moves to the parent.
@@ -25,7 +104,7 @@ splitnets -driver
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 flatten
-opt -full -purge
+opt_keep_flops -full -purge
 
 # FLOPS
 set dont_use_args {}
