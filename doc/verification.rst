@@ -271,9 +271,59 @@ when an earlier one failed. Each has a negative case that must fail.
      - The largest number of ``rsp_tready`` cycles from a staging read to
        the port, over every payload byte of the workload, random and
        back-pressure runs, must be at most 7.
-     - ``latency-bound-test``: a limit of 6 must be refused
+     - ``latency-bound-test``: a copy of the RTL with one more register
+       stage between the staging read and the port must be refused, and so
+       must a limit of 6 on the frozen RTL
 
-The latency probe reads the release's own simulation-only age stamps, the
-same ones that its assertion uses, so a fault in that bookkeeping would
-deceive both. No SDC sets a clock-path transition limit, so clock-pin slew
-has no own check.
+The latency bound is measured by the testbench itself. The probe
+(``tb/rre_latency_probe.sv``) is bound into ``rre`` by ``make
+latency-bound`` only, because the sign-off bench must not reach inside the
+design. It watches these signals and nothing else:
+
+* the enable, write and row ports of the ``rre_sram_256x256`` and
+  ``rre_sram_256x64`` wrappers of the four row groups, and the read data of
+  the two data wrappers in the cycle after each read,
+* the requests accepted on ``desc_``, which it cuts into packets and lines
+  as the interface specification states,
+* the beats loaded into the ``rsp_`` output register.
+
+A read of a row group is a line read. A stalled front reads the same row in
+the next cycles again, and such a run counts from its first read. Each
+payload byte of a loaded beat is found in the line that its packet read for
+it, in read order, and must equal the byte that the wrappers returned for
+that line, so a wrong pairing fails the probe rather than giving a figure.
+The age of a byte is the number of clock edges with ``rsp_tready`` high from
+the edge of the first read up to, not including, the edge of the load, as
+the specification counts it. The check builds the RTL with ``SYNTHESIS``
+defined, which leaves out the release's own age stamps and its assertion of
+the bound, so the two share nothing. A run with a stomped, drained or
+acknowledged packet cannot be paired, which is why the check uses the
+three runs above.
+
+.. list-table:: Staging read to port, frozen RTL and the copy with one more stage
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - Payload bytes, frozen RTL
+     - Largest, frozen RTL
+     - Largest, one more stage
+   * - ``test=workload``
+     - 968,515
+     - 7
+     - 8
+   * - ``test=random +seed=1``
+     - 564,294
+     - 7
+     - 8
+   * - ``test=backpressure``
+     - 582,379
+     - 7
+     - 8
+
+The copy is made at test time by ``tests/cases/release_extra_stage.sh``,
+which registers the final row-group mux once more in the staging and gives
+the release's slot pipeline a matching stage. Its bench runs pass, and only
+the bound fails. The check and each negative case build in their own
+folders under ``build/checks``. No SDC sets a clock-path transition limit,
+so clock-pin slew has no own check.

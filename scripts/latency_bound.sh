@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 limit=${1:-7}
 out=${LATENCY_BOUND_DIR:-build/checks/latency_bound}
-logs=${LATENCY_BOUND_LOGS:-$out/logs}
+rtl=${LATENCY_BOUND_RTL:-rtl}
 period_ns=0.909
 runs=("+test=workload" "+test=random +seed=1" "+test=backpressure")
 
@@ -16,10 +16,12 @@ fail() {
 [[ $limit =~ ^[0-9]+$ ]] || fail "limit '$limit' is not a cycle count"
 command -v verilator > /dev/null || fail "verilator is not installed"
 command -v jq > /dev/null || fail "jq is not installed"
-mkdir -p "$out" "$logs"
+mkdir -p "$out/logs"
 
 # SOURCES
-design=$(jq -r '.files[]' design.json) || fail "design.json cannot be read"
+# The RTL is built with SYNTHESIS defined, which leaves out the release's own age stamps and its
+# assertion of the bound, so the probe's figure rests on the macro wrapper ports and rsp_ alone.
+design=$(jq -r '.files[]' design.json | sed "s#^rtl/#$rtl/#") || fail "design.json cannot be read"
 bench=$(jq -r '.bench.files[]' design.json) || fail "design.json gives no bench files"
 files=(tb/macros/*.sv tb/cells/*.sv $design $bench tb/rre_latency_probe.sv)
 for file in "${files[@]}"; do
@@ -37,35 +39,36 @@ else
     rm -f "$out/sources"
     start=$(date +%s)
     if ! timeout 3600 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-            --top-module rre_tb -j 2 --Mdir "$out/obj" -o Vrre_tb \
+            -DSYNTHESIS --top-module rre_tb -j 2 --Mdir "$out/obj" -o Vrre_tb \
             -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
             "${files[@]}" > "$out/build.log" 2>&1; then
         tail -20 "$out/build.log" >&2
         fail "the bench with the probe does not build, see $out/build.log"
     fi
     mv "$out/sources.new" "$out/sources"
-    echo "latency_bound: bench built in $(( $(date +%s) - start )) s"
+    echo "latency_bound: bench built from $rtl in $(( $(date +%s) - start )) s"
 fi
 
 # RUNS
 largest=-1
 for args in "${runs[@]}"; do
     name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
-    log=$logs/$name.log
+    log=$out/logs/$name.log
     start=$(date +%s)
     timeout 300 "$binary" $args +period_ns=$period_ns > "$log" 2>&1
     status=$?
     seconds=$(( $(date +%s) - start ))
     [ $status -eq 124 ] && fail "$name ran past 300 s"
-    cycles=$(sed -n 's/^FIGURE staging_to_port_cycles \([0-9]\+\)$/\1/p' "$log")
+    cycles=$(sed -n 's/^FIGURE staging_to_port_cycles \(-\?[0-9]\+\)$/\1/p' "$log")
     bytes=$(sed -n 's/^FIGURE staging_to_port_bytes \([0-9]\+\)$/\1/p' "$log")
     [ -n "$cycles" ] && [ -n "$bytes" ] || fail "$name gave no staging-to-port figure (exit $status), see $log"
+    grep -q '^latency probe: FAIL' "$log" && fail "$name: $(grep -m1 '^latency probe: FAIL' "$log" | cut -c22-)"
     [ $status -eq 0 ] || fail "$name exited with $status, see $log"
     grep -q '^BENCH PASS$' "$log" && ! grep -q -e 'BENCH FAIL' -e '%Error' "$log" \
         || fail "$name did not pass the bench, see $log"
     [ "$bytes" -gt 0 ] || fail "$name measured no payload byte"
     echo "latency_bound: $name, $cycles cycles at most over $bytes payload bytes ($seconds s)"
-    sed -n 's/^latency probe: /    /p' "$log"
+    sed -n 's/^latency probe: \([0-9]* beats\|largest\)/    \1/p' "$log"
     [ "$cycles" -gt $largest ] && largest=$cycles
 done
 
