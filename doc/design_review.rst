@@ -150,5 +150,7 @@ names the testbench run or flow run that covers the case (see
      - Bench run ``poison_long``: a long READ whose first packet is poisoned,
        with the clear while it is still being cut and other queue pairs
        running, and the message model's counterexample for an epoch stamped
-       at issue. No run yet holds a second READ of that queue pair in the
-       intake at the moment of the clear.
+       at issue. In the same run, three more READs of that queue pair wait
+       in the intake at the moment of the clear, which the bench checks,
+       and must be drained. A copy of the RTL that takes the epoch when a
+       request leaves the intake fails this case.

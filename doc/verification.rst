@@ -92,13 +92,20 @@ The clock period is 0.909 ns, as given to every run.
    * - ``test=poison_long``
      - A request of three 4 KB packets whose first line is poisoned, with
        the clear landing before each of its 16 later tags in turn (the host
-       holds ``hrd_ready`` low after a set number of reads). Then a 256 KB
-       READ poisoned in its first packet and cleared while hundreds of its
-       host reads are still to be issued, with other queue pairs running.
-       Nothing of the failed request may leave after its NAK, every later
-       packet is drained and counted, and a request accepted after the clear
-       is sent.
-     - R9
+       holds ``hrd_ready`` low after a set number of reads). Then, for two
+       queue pairs in turn, a 128 KB READ poisoned in its first line with
+       three more READs of that queue pair (8 KB, zero-length and 100 bytes)
+       and one of another queue pair accepted behind it, and the clear
+       written while the long READ still has host reads to issue, so the
+       three are still in the intake. The bench checks that condition at the
+       clear and fails if it does not hold. The three must be drained, the
+       other queue pair's READ and the READs accepted after the clear must
+       be sent. Then a 256 KB READ poisoned in its first packet and cleared
+       while hundreds of its host reads are still to be issued, with other
+       queue pairs running. Nothing of the failed request may leave after
+       its NAK, every later packet is drained and counted, and a request
+       accepted after the clear is sent.
+     - R9, R12
    * - ``test=ecc``
      - Single-bit errors corrected and counted, double-bit errors stomping
        the packet at the first beat that carries the line, on first, last and

@@ -634,6 +634,14 @@ package rre_ref_model;
     return count;
   endfunction
 
+  function automatic int unissued_reads_of_request(int request);
+    int count = 0;
+    foreach (read_fifo[i])
+      if (packets.exists(reads[read_fifo[i]].packet) && packets[reads[read_fifo[i]].packet].request == request)
+        count++;
+    return count;
+  endfunction
+
   // The packet and line a host line belongs to, for choosing an ECC target.
   function automatic bit line_in_packet(bit [6:0] tag, int index, output int p, output int first_byte,
                                         output int last_byte);

@@ -848,6 +848,33 @@ module rre_tb;
     end
     check_counters();
 
+    // later READs of the failed queue pair still in the intake when the clear lands
+    host.round_trip = 600;
+    for (int round = 0; round < 2; round++) begin
+      int qp = 6 + round;
+      int first = rre_ref_model::request_count;
+      longint unsigned addr = poison_addr(round);
+      host.poison_lines[addr & ~longint'(63)] = 1;
+      send_read(qp, addr, 131072);
+      send_read(qp, poison_addr(1), 8192);
+      send_read(qp, poison_addr(0), 0);
+      send_read(qp ^ 1, poison_addr(0), 4096);
+      send_read(qp, poison_addr(0), 100);
+      wait_event(qp, events_seen[qp] + 1);
+      if (rre_ref_model::unissued_reads_of_request(first + 1) == 0)
+        fail("bench: the second READ was cut before its queue pair's error event");
+      clear_qp(qp);
+      if (rre_ref_model::unissued_reads_of_request(first) == 0)
+        fail("bench: the long READ was cut completely before the clear, so the second was not in the intake");
+      else
+        $display("clear of QP %0d with %0d host reads of its long READ and all of the three READs behind it still to issue",
+                 qp, rre_ref_model::unissued_reads_of_request(first));
+      send_read(qp, poison_addr(1), 4096);
+      send_read(qp, poison_addr(0), 0);
+      wait_idle();
+    end
+    check_counters();
+
     // a long request failing at its first packet, with other queue pairs running
     host.round_trip = 600;
     host.jitter = 100;
