@@ -67,7 +67,7 @@
       "+test=ecc",
       "+test=registers",
       "+test=reset_traffic",
-      "+test=reset_handshake",
+      "+test=reset_handshake +verilator+rand+reset+2 +verilator+seed+5",
       "+test=short_packets",
       "+test=tags"
     ]

@@ -33,6 +33,7 @@ module rre_host_model (
   // SETTINGS
   int round_trip = 1100;                 // cycles from the read to its first line
   int jitter = 0;                        // extra random cycles per read
+  int spacing = 0;                       // least cycles between the first lines of reads, in issue order
   int ready_percent = 100;               // hrd_ready
   int pick_window = 1;                   // due reads that the next line is drawn from
   bit bursty = 0;
@@ -54,6 +55,7 @@ module rre_host_model (
   longint lines_sent = 0;
   int excess_sent = 0;
   int burst_left = 0;
+  longint last_due = 0;
   bit burst_on = 1;
 
   initial begin
@@ -129,6 +131,9 @@ module rre_host_model (
       read.sent = 0;
       read.issued = cycle;
       read.due = cycle + round_trip + (jitter > 0 ? $urandom_range(jitter) : 0);
+      if (spacing > 0 && read.due < last_due + spacing)
+        read.due = last_due + spacing;
+      last_due = read.due;
       read.generation = generation;
       read.poison = '0;
       for (int i = 0; i < read.beats && i < 8; i++) begin

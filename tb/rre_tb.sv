@@ -1149,9 +1149,24 @@ module rre_tb;
         @(posedge clk);
       wait_cycles(1500 + $urandom_range(1500));
       if (phase == 1) begin
-        // the register side alone: traffic goes on
-        pulse_reset(0, 1);
+        // the register side alone while a register write is crossing: traffic goes on
+        bit ok;
+        bit [31:0] value = {16'h0000, 16'($urandom())};
+        reg_write(ADDR_CTX_PKEY, 0);
+        fork
+          reg_access(1, ADDR_CTX_PKEY, value, data, ok, 1);
+          begin
+            while (!reg_req)
+              @(reg_req);
+            #(reg_period_ns * (1.0 + 3.0 * $urandom_range(1000) / 1000.0));
+            pulse_reset(0, 1);
+          end
+        join
         reg_expect(ADDR_CTRL, 1);
+        reg_read(ADDR_CTX_PKEY, data);
+        if (data != value && (ok || data != 0))
+          fail($sformatf("CTX_PKEY after reg_rst_n during its write (%s): expected %h%s, read %h",
+                         ok ? "acknowledged" : "dropped", value, ok ? "" : " or 0", data));
         wait_cycles(2000);
         continue;
       end
@@ -1163,6 +1178,7 @@ module rre_tb;
       pulse_reset(1, phase == 2);
       first_beat_cycle = -1;
       flush_descriptors();
+      send_read(phase == 2 ? 1 : 0, random_addr(0), 3000);
       reg_expect(ADDR_STATUS, 1, 32'h1);
       start_block(0, qps);
       generate_on = 1;
@@ -1186,7 +1202,7 @@ module rre_tb;
 
   // TEST: RESETS DURING REGISTER ACCESSES
   task automatic test_reset_handshake();
-    int steps = 24;
+    int steps = 48;
     int dropped = 0;
     int acknowledged = 0;
     bit [31:0] data;
@@ -1194,32 +1210,54 @@ module rre_tb;
     bit [31:0] value;
     bit ok;
 
-    // traffic first, for a random state
+    // reset values after rst_n alone from the random start state
+    reg_access(0, ADDR_ID, 0, data, ok, 0, 1);
+    if (!ok || data != BLOCK_ID)
+      fail($sformatf("ID in the first reg_clk cycle after rst_n alone: expected %h, read %h (acknowledged %b)",
+                     BLOCK_ID, data, ok));
+    reg_expect(ADDR_CTRL, 0);
+    reg_expect(ADDR_TAG_LIMIT, 128);
+    reg_expect(ADDR_STATUS, 1, 32'h1);
+    reg_expect(ADDR_CTX_DEST_QP, 0);
+
+    // each reset alone, then both, from a state left by random traffic
     host.round_trip = 100;
     host.jitter = 100;
     host.pick_window = 8;
-    start_block(0, 4);
     generate_mode = 1;
     generate_qps = 4;
-    while (rre_ref_model::quiet())
-      @(posedge clk);
-    generate_on = 1;
-    wait_cycles(1500);
-    generate_on = 0;
-    pulse_reset(1, 1);
-    flush_descriptors();
+    for (int kind = 0; kind < 3; kind++) begin
+      start_block(0, 4);
+      while (rre_ref_model::quiet())
+        @(posedge clk);
+      generate_on = 1;
+      wait_cycles(800 + $urandom_range(400));
+      generate_on = 0;
+      pulse_reset(kind != 0, kind != 1);
+      if (kind != 0)
+        flush_descriptors();
+      reg_access(0, ADDR_CTRL, 0, data, ok, 0, 1);
+      if (!ok || data != (kind == 0 ? 1 : 0))
+        fail($sformatf("CTRL in the first reg_clk cycle after %s: expected %0d, read %h (acknowledged %b)",
+                       kind == 0 ? "reg_rst_n alone" : kind == 1 ? "rst_n alone" : "both resets",
+                       kind == 0, data, ok));
+      if (kind == 0)
+        wait_idle();
+    end
 
+    // each reset alone and both together, asserted in each clk cycle of a register write or read
     for (int kind = 0; kind < 3; kind++)
       for (int step = 0; step < steps; step++) begin
         bit clk_domain = kind != 0;
         bit reg_domain = kind != 1;
-        real offset = step * 2.0 * period_ns + period_ns * $urandom_range(1000) / 1000.0;
+        bit write = step % 2 == 0;
+        real offset = step * period_ns + period_ns * $urandom_range(1000) / 1000.0;
         bit interrupted_ok;
         earlier = {8'h00, 24'($urandom())};
         value = {8'h00, 24'($urandom())};
         reg_write(ADDR_CTX_DEST_QP, earlier);
         fork
-          reg_access(1, ADDR_CTX_DEST_QP, value, data, interrupted_ok, 1);
+          reg_access(write, ADDR_CTX_DEST_QP, value, data, interrupted_ok, 1);
           begin
             while (!reg_req)
               @(reg_req);
@@ -1238,9 +1276,14 @@ module rre_tb;
           acknowledged++;
         else
           dropped++;
+        if (!write && interrupted_ok && data != earlier)
+          fail($sformatf("CTX_DEST_QP read cut by a reset (kind %0d, step %0d): acknowledged with %h, expected %h",
+                         kind, step, data, earlier));
+        if (!write)
+          value = earlier;
 
         // an access in the first reg_clk cycle after the reset ends
-        if (step % 2 == 0) begin
+        if (step % 4 < 2) begin
           bit [31:0] first;
           reg_access(0, ADDR_CTX_DEST_QP, 0, first, ok, 0, 1);
           if (!ok)
@@ -1249,10 +1292,11 @@ module rre_tb;
             fail($sformatf("CTX_DEST_QP after rst_n (kind %0d, step %0d): expected reset value 0, read %h",
                            kind, step, first));
           if (!clk_domain && interrupted_ok && first != value)
-            fail($sformatf("CTX_DEST_QP after reg_rst_n: acknowledged write of %h, read %h", value, first));
+            fail($sformatf("CTX_DEST_QP after reg_rst_n: acknowledged %s, expected %h, read %h",
+                           write ? "write" : "read", value, first));
           if (!clk_domain && !interrupted_ok && first != value && first != earlier)
-            fail($sformatf("CTX_DEST_QP after reg_rst_n during a write: expected %h or %h, read %h",
-                           earlier, value, first));
+            fail($sformatf("CTX_DEST_QP after reg_rst_n during a %s: expected %h or %h, read %h",
+                           write ? "write" : "read", earlier, value, first));
           wait_cycles(100);
           reg_expect(ADDR_CTX_DEST_QP, first);
         end else begin
@@ -1267,7 +1311,7 @@ module rre_tb;
         rre_ref_model::ctx_dest = 0;
       end
 
-    $display("writes cut by a reset: %0d dropped, %0d acknowledged before it", dropped, acknowledged);
+    $display("accesses cut by a reset: %0d dropped, %0d acknowledged before it", dropped, acknowledged);
 
     // zero-length requests accepted around the end of the quiet period
     start_block(0, 4);
@@ -1386,6 +1430,42 @@ module rre_tb;
     wait_cycles(20);
   endtask
 
+  // The tag state takes a tag at the edge after hrd_ presents its read, so a reset asserted in that cycle
+  // meets the issue. The block must come out with no tag outstanding, so every line sent after the quiet
+  // period is discarded. A request and a completion line are also offered in the first clk cycle after
+  // the reset ends, and a register access follows in the first reg_clk cycle.
+  task automatic reset_at_issue(input int target, input bit reg_domain);
+    bit [31:0] data;
+    enable_qps(0, 1);
+    reg_write(ADDR_CTRL, 1);
+    while (rre_ref_model::quiet())
+      @(posedge clk);
+    send_read(0, random_addr(1), 512 * (target + 1));
+    do begin
+      @(posedge clk);
+      #(0.1 * period_ns);
+    end while (!(hrd_valid && hrd_tag == 7'(target)));
+    #(period_ns * 0.7 * $urandom_range(1000) / 1000.0);
+    started = 1;
+    rst_n = 0;
+    if (reg_domain)
+      reg_rst_n = 0;
+    #(RESET_MIN_NS);
+    rst_n = 1;
+    reg_rst_n = 1;
+    flush_descriptors();
+    send_read(99, random_addr(0), 64);
+    host.send_stray(7'($urandom()), 0);
+    reg_expect(ADDR_CTRL, 0);
+    while (cycle - rre_ref_model::release_cycle < QUIET_CYCLES + 20)
+      @(posedge clk);
+    send_all_strays();
+    reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_DISCARDED);
+    reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_LANDED);
+    reg_expect(ADDR_COUNTERS + 4 * CNT_DESC, 0);
+    reg_expect(ADDR_OUTSTANDING, 0);
+  endtask
+
   task automatic test_tags();
     int error_qps[22] = '{0, 1, 15, 16, 17, 31, 32, 63, 64, 100, 127, 128, 135, 136, 137, 159, 160,
                           200, 223, 224, 254, 255};
@@ -1417,6 +1497,11 @@ module rre_tb;
     reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_DISCARDED);
     reg_expect_model(ADDR_COUNTERS + 4 * CNT_CPL_LANDED);
     reg_expect(ADDR_OUTSTANDING, 0);
+
+    // rst_n, alone or with reg_rst_n, in the cycle in which every eighth tag is issued
+    for (int target = 0; target < TAGS; target += 8)
+      reset_at_issue(target, target % 16 == 8);
+
     send_all_strays();
     start_block(0, 8);
     foreach (error_qps[i])
@@ -1445,6 +1530,17 @@ module rre_tb;
     reg_write(ADDR_TAG_LIMIT, 128);
     check_counters();
     check_idle_registers();
+
+    // every tag number waits for its only line while the tags before it are freed
+    host.round_trip = 30;
+    host.jitter = 0;
+    host.pick_window = 1;
+    host.spacing = 40;
+    for (int i = 0; i < TAGS + 8; i++)
+      send_read(i % 8, random_addr(1) + 64 * $urandom_range(63), 1 + $urandom_range(63));
+    wait_idle();
+    host.spacing = 0;
+    check_counters();
 
     // error bits spread over all queue pairs, then clears of some while others stay in error
     host.round_trip = 100;
@@ -1487,9 +1583,10 @@ module rre_tb;
       void'($urandom(seed));
     $display("run %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
-    // both resets at their minimum length from the state at power-up
+    // both resets at their minimum length from the state at power-up, or rst_n alone, which also
+    // resets the register handshake
     #(3.0 + $urandom_range(1000) / 1000.0);
-    pulse_reset(1, 1);
+    pulse_reset(1, test != "reset_handshake");
     case (test)
       "workload": test_workload();
       "random": test_random(seed);
