@@ -66,7 +66,7 @@
       "+test=poison_long",
       "+test=ecc",
       "+test=registers",
-      "+test=reset_traffic",
+      "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_handshake +verilator+rand+reset+2 +verilator+seed+5",
       "+test=short_packets",
       "+test=tags"

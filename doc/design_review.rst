@@ -28,7 +28,9 @@ names the testbench run or flow run that covers the case (see
        for a tag that is not outstanding are discarded and counted.
      - Bench runs ``reset_traffic`` and ``tags``: ``rst_n`` in mid-traffic while the host keeps
        returning old completions. No old byte may leave, and
-       ``CNT_CPL_DISCARDED`` must match the host's count.
+       ``CNT_CPL_DISCARDED`` must match the host's count. Run ``tags`` also
+       asserts ``rst_n`` in the cycle in which a tag is issued, for every
+       eighth tag, and then no tag may be outstanding.
    * - R2
      - With the request toggle at 1, ``reg_rst_n`` alone clears it and the
        ``clk`` side repeats the last access, then ``reg_ack`` pulses with no
@@ -39,8 +41,9 @@ names the testbench run or flow run that covers the case (see
        handshake stay in reset while either domain is, ``reg_ack`` stays low
        until both are out, and an access in flight is dropped for good.
      - Bench run ``reset_handshake``: each reset alone and both together, asserted
-       in each cycle of a transfer, then an access in the first cycle after
-       the reset ends.
+       in each ``clk`` cycle of a register write or read, then an access in
+       the first cycle after the reset ends. Run ``reset_traffic``:
+       ``reg_rst_n`` alone while a write crosses, with traffic running.
    * - R3
      - A first synthesis just over 50,000 cells pushes ``TAGS`` to 96. A tag
        is held for the round trip and about 90 more cycles, so 96 tags carry
@@ -94,7 +97,8 @@ names the testbench run or flow run that covers the case (see
      - Every handshake output is forced low by its domain's reset ahead of
        its port, and that path is bounded by the reset's maximum delay.
      - Link monitors in every bench run, with resets asserted at random
-       points inside a cycle in ``reset_traffic`` and ``reset_handshake``.
+       points inside a cycle in ``reset_traffic``, ``reset_handshake`` and
+       ``tags``, including the cycle in which ``hrd_`` presents a read.
    * - R8
      - The tag limit is set to 8 and an 8 KB READ at 0x1010 arrives. Its
        first packet needs 9 tags and waits for all of them, and no tag is
