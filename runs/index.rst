@@ -7,13 +7,14 @@ OpenROAD (cells and macros).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 11 11 14 12 8 18
+   :widths: 11 13 10 10 12 12 9 8 15
 
    * - Run
      - Stage reached
      - WNS
      - TNS
      - Hold (SS / FF)
+     - Hold cells (tree / global route)
      - Overflow
      - DRC
      - Area (um2)
@@ -22,6 +23,7 @@ OpenROAD (cells and macros).
      - -189.2
      - -2,163.5
      - not timed
+     - none
      - not routed
      - 
      - 35,763
@@ -30,6 +32,7 @@ OpenROAD (cells and macros).
      - -42.0
      - -197.6
      - not timed
+     - none
      - none over 100%
      - 
      - 35,821
@@ -38,6 +41,7 @@ OpenROAD (cells and macros).
      - -1,227
      - -207,597
      - +30.3 / +8.4
+     - not counted
      - 6 (M6)
      - 
      - 37,419 after the tree
@@ -46,6 +50,7 @@ OpenROAD (cells and macros).
      - -101 after the tree
      - -2,406
      - +9.2 / +3.8 after the tree
+     - not counted
      - 0
      - 
      - 
@@ -54,6 +59,7 @@ OpenROAD (cells and macros).
      - -71.2 at global route
      - -9,511
      - -0.4 / -7.1
+     - about 13,000 / not counted
      - 0
      - 22,117 after iteration 0
      - 37,873 at global route
@@ -62,6 +68,7 @@ OpenROAD (cells and macros).
      - -67.4
      - -1,564
      - -2.0 / -4.9
+     - about 13,000 / not counted
      - 0
      - 
      - 37,770
@@ -70,15 +77,16 @@ OpenROAD (cells and macros).
      - -41.5
      - -3,669
      - +3.0 / -13.5
+     - not counted
      - 0
      - 
      - 
-
    * - ``skid-1``
      - global route
      - -57.6
      - -137.9
      - +11.9 / -4.6
+     - not counted
      - 0
      - 
      - 37,857
@@ -87,6 +95,7 @@ OpenROAD (cells and macros).
      - -96.9
      - -188.2
      - not timed
+     - none
      - not routed
      - 
      - 35,933
@@ -95,6 +104,7 @@ OpenROAD (cells and macros).
      - -61.2
      - -1,503
      - +8.5 / +6.1
+     - not counted
      - not routed
      - 
      - 37,340
@@ -103,9 +113,37 @@ OpenROAD (cells and macros).
      - -13.6 extracted (0.0 at global route)
      - -21.5
      - -1.6 / -8.1 extracted
+     - 7,961 / 8,519
      - 0
      - 16,733 router markers
      - 37,407 at global route
+   * - ``channels-1``
+     - placement, rejected
+     - -292.7
+     - not kept
+     - not timed
+     - none
+     - not routed
+     - 
+     - 36,217
+   * - ``trial-7``
+     - global route; route stopped in iteration 0
+     - -0.7
+     - -1.6
+     - +23.3 / +9.8
+     - 3,153 / 3,323
+     - 0
+     - 
+     - 37,136
+   * - ``balance-1``
+     - clock tree, on the placement of ``trial-7``
+     - +1.3
+     - 0.0
+     - +12.3 / +7.5
+     - 3,185 / not routed
+     - not routed
+     - 
+     - 
 
 Records:
 
@@ -114,6 +152,7 @@ Records:
 * ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 * ``backend-6``: :doc:`2026-12-25-backend-6`
+* ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
