@@ -32,7 +32,9 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt -congesti
 # with an edge usage of 65535 (GRT-0228, GRT-0229), so ours only spans each legalization.
 estimate_parasitics -global_routing
 report_corners groute_before_repair
-repair_design
+# Extracted wires came out up to 18% slower in slew than their global-route estimate in run backend-6
+# (126 pins over 320 ps at SS), so slew and load are repaired here with 20% to spare.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize
 global_route -end_incremental
