@@ -185,3 +185,8 @@ lock,design,bench,coverage,mutants``):
      - 422.5 Gb/s
      - 65 cycles
      - 6
+   * - ``function3`` (the CI rehearsal at ``ffbded7``, with the new reset, R12 and tag cases)
+     - PARTIAL, all passed
+     - 422.5 Gb/s
+     - 65 cycles
+     - 5

@@ -24,9 +24,8 @@ routed one iteration only (see below).
 |---|---|---|---|
 | Bench throughput, 1.0 us round trip | at least 400 Gb/s | 422.5 Gb/s | signoff `skid-function` |
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
-| Staging read to response port | at most 7 cycles | held by the RTL assertion in every bench run | signoff `skid-function` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20; 6 survivors listed in the verification notes | signoff `skid-function` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | signoff `function3` (CI rehearsal at `ffbded7`) |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 61,890 | `skid-1` |
 | SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
 | Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -47.6 ps, TNS -155.0 ps | `skid-1` |
@@ -38,7 +37,7 @@ routed one iteration only (see below).
 | Global route overflow | none | 0 | `backend-6` |
 | Detailed route | no violation | 16,733 after the first iteration, where it was stopped | `backend-6` |
 | Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
-| Staging read to response port, measured | at most 7 cycles | 7 (`make latency-bound`) | workload, random and back-pressure runs |
+| Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | 2.54% | `backend-6` |
 | Power | estimate 91 to 101 mW | 138.4 mW | `backend-6` |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 18 checks passed; rtl, structure, routing, ir, drc, lvs, slack, electrical and sdc failed; clocks open | `backend-6` |
@@ -111,4 +110,5 @@ The main ones, all from `backend-6`:
   in `backend-6`. The fix and its routed negative cases
   (`check-floorplan-final-test`) pass on that database when the two targets
   are run by themselves, but have not yet run inside `make signoff`.
-- Six mutants survive the bench; each is listed in the verification notes.
+- Five mutants survive the bench. For each, the verification notes give the
+  reason that no test from the specification can catch it.
