@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in
-it. They were given the requirements and the plan and asked to break it with
-concrete cases. Every finding below was shown with a failing case and is
-fixed in the plan. A second review of the plan added R12. The last column
+Before design work the plan was read against the requirements, and concrete
+cases were worked through it (resets in mid-traffic, completions out of
+order, poison and uncorrectable data, back-pressure on each port) to find
+where it breaks. Every finding below was shown with a failing case and is
+fixed in the plan. A second reading of the plan added R12. The last column
 names the testbench run or flow run that covers the case (see
 :doc:`verification` for the runs).
 
