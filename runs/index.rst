@@ -144,6 +144,15 @@ OpenROAD (cells and macros).
      - not routed
      - 
      - 
+   * - ``backend-7``
+     - detailed route, running when recorded
+     - -22.7 at global route
+     - -30.3
+     - +16.2 / +9.2 at global route
+     - 3,239 / 3,525
+     - 0
+     - 15,982 router markers after iteration 0
+     - 37,246 at global route
 
 Records:
 
@@ -153,6 +162,7 @@ Records:
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 * ``backend-6``: :doc:`2026-12-25-backend-6`
 * ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
+* ``backend-7``: :doc:`2026-12-25-backend-7`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
