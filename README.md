@@ -12,11 +12,14 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
 The design is **not signed off**. The RTL is frozen (see the
 specification, section Floorplan), and the flow from synthesis to GDS is in
-place. On the frozen RTL, scan stitching, the clock trees, the scan reorder
-by clock leaf and global routing meet setup and hold at both corners with
-no overflow (run `backend-6`). Detailed routing is the open step: its first
-iteration alone takes about half an hour, and the first whole sign-off run
-routed one iteration only (see below).
+place. The last whole sign-off run is `backend-6`, whose detailed route was
+stopped after one iteration. The closure run `backend-7` carries the fixes
+found since then (the `rtl` check's cause in synthesis, the tag table grid,
+the SRAM clocks, the tree balancing, delay cells for hold and cell padding):
+it met hold at both corners at global route with 3,525 hold cells in place
+of 8,519, and missed setup there by 22.7 ps. Its detailed route was running
+when this was written. Detailed routing is the main open step: the first
+iteration takes about half an hour and leaves about 16,000 markers.
 
 ## Targets and results
 
@@ -26,16 +29,16 @@ routed one iteration only (see below).
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | signoff `function3` (CI rehearsal at `ffbded7`) |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,890 | `skid-1` |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-7` |
 | SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
-| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -47.6 ps, TNS -155.0 ps | `skid-1` |
+| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -10.6 ps, TNS -12.9 ps | `backend-7` |
 | `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
-| Clock skew, `clk` after the tree | 30 ps at port registers | 122 ps at SS, 94 ps at FF | `backend-6` |
-| Hold buffers, tree and global route | as few as the tree allows | 7,961 and 558 | `backend-6` |
-| Setup and hold at global route, SS | sign-off 0 | setup WNS 0.0 ps, hold +17.8 ps (FF +7.6 ps) | `backend-6` |
-| Global route overflow | none | 0 | `backend-6` |
-| Detailed route | no violation | 16,733 after the first iteration, where it was stopped | `backend-6` |
+| Register clock arrivals, `clk` at global route | within 45 ps of the mean (5% of the period) | -27 / +41 ps at SS, -21 / +35 ps at FF (SRAMs 61 to 105 ps early by design) | `backend-7` |
+| Hold cells, tree and global route | as few as the tree allows | 3,239 and 3,525 in all (`backend-6`: 7,961 and 8,519) | `backend-7` |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS -22.7 ps (TNS -30.3 ps), hold +16.2 ps (FF +9.2 ps) | `backend-7` |
+| Global route overflow | none | 0 | `backend-7` |
+| Detailed route | no violation | 15,982 after the first iteration (28.5 min); the route was still running when recorded | `backend-7` |
 | Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | 2.54% | `backend-6` |
@@ -85,30 +88,43 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-Each miss of the sign-off run stands in `signoff/pending` with its figure.
-The main ones, all from `backend-6`:
+Each miss of the last sign-off run (`backend-6`) stands in
+`signoff/pending` with its figure and, where found, its cause and the run
+that carries the fix:
 
 - Detailed routing. The first iteration takes about 30 minutes at 8
-  threads and leaves about 16,700 violations, mostly at the cell pins on
-  M2 and M3, and the second took more than 85 minutes in `backend-3`. The
-  first whole sign-off run therefore routed one iteration only
-  (`ROUTE_END_ITER=0`), so LVS finds 898 shorts, DRC about 220 violations,
-  and the router's own check all of its markers.
-- Timing on the extracted parasitics of that route misses by 13.6 ps
-  (setup, 3 endpoints) and 8 to 13 ps (hold, up to 20 endpoints), and 126
-  data pins and 16 clock pins are over their slew limits. Global route had
-  met setup and hold.
-- The `rtl` check reports 1,758 registers as differing from the RTL, while
-  the final netlist is proved equal to the synthesized one and the
-  gate-level bench passes. The cause is not yet found.
-- Static IR drop is 2.54% at the tag table macro, against 2.5%.
-- `clk` skew after the tree is 122 ps at SS, and 11 port registers lie
-  3.3 ps beyond the port skew bar.
-- The final database holds 78,294 cells, 1.57 times the planned 50,000
-  (ceiling 100,000), of which about 8,500 are hold buffers.
-- The own floorplan check of the final database stopped with a script error
-  in `backend-6`. The fix and its routed negative cases
-  (`check-floorplan-final-test`) pass on that database when the two targets
-  are run by themselves, but have not yet run inside `make signoff`.
+  threads and leaves about 16,000 markers, mostly end-of-line keep-out and
+  shorts between two signal nets on M2. Cell padding cut pin access from 7
+  minutes to 21 seconds but not the markers (`backend-7`). The next candidate
+  is to move global-route demand above M3. Because `backend-6` routed one
+  iteration only, its LVS found 898 shorts, DRC about 220 violations, and
+  the router's own check all of its markers.
+- Setup misses by 13.6 ps on extracted parasitics in `backend-6` and by
+  22.7 ps at global route in `backend-7`, on the same cone from
+  `u_ingress.source_tag`. Hold missed by 8 to 13 ps at up to 20 endpoints in
+  `backend-6`; the staging write-data case is removed at its cause by the
+  earlier SRAM clocks.
+- 126 data pins and 16 clock pins were over their slew limits in
+  `backend-6`. The late clock pins and the 11 port registers beyond the port
+  skew bar came from a tree buffer that the balancing delayed whole, fixed in
+  `balance-1` and `backend-7`.
+- Static IR drop was 2.54% at the tag table, against 2.5%; the tag table has
+  its own M5 straps since `backend-7`.
+- The `rtl` check failed in `backend-6` because synthesis folded read address
+  flops into the array read ports and removed flops with a constant D. The
+  synthesis fix passes the check on the resynthesized netlist; no sign-off
+  run has passed it yet.
+- Power is 138.4 mW against the estimate of 91 to 101 mW. The logic is
+  within its estimate; the sign-off counts the macros twice (the planned
+  figure and the kit's placeholder views), see the specification, section
+  Power.
+- The final database of `backend-6` holds 78,294 cells, 1.57 times the
+  planned 50,000 (ceiling 100,000).
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
+- From a random start state, a simulation-only assertion in the ingress can
+  fire before the first reset; the random-start runs use seeds that avoid
+  it (see the verification notes).
+- The floorplan check of the final database and its routed negative cases
+  (`check-floorplan-final-test`) passed when run by themselves on the
+  database of `backend-6`, and have not yet run inside `make signoff`.
