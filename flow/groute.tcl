@@ -11,7 +11,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Over the macros M2 and M4 are blocked, so M6 carries every east-west crossing of the staging array and
 # keeps most of its tracks. M2 and M3 hold back half of theirs for pin access: with 0.3 and 0.2 the
 # detailed router left 22,117 violations there after its first iteration.
-set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M2 0.8
+set_global_routing_layer_adjustment M3 0.65
 set_global_routing_layer_adjustment M4-M5 0.3
 set_global_routing_layer_adjustment M6-M7 0.1
 
