@@ -111,9 +111,42 @@ to ``look_expected[0]``, the same cone as in ``backend-6``. Between its late
 launch clock (509.7 ps) and early capture clock (432.9 ps) lie 77 ps, most
 of it the 5% derates on about 480 ps of insertion.
 
-The state when this record was written
---------------------------------------
+Detailed route
+--------------
 
-The detailed route was in its second iteration. The sign-off part of this
-run had not started, so this record has no sign-off verdict, and the
-figures above are the flow's own.
+The route converged quickly once past its first iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time (min)
+     - Markers after it
+   * - 0
+     - 28.5
+     - 15,982
+   * - 1
+     - 35.6
+     - 1,605
+   * - 2
+     - 10.2
+     - 848
+   * - 3
+     - 3.3
+     - 22
+   * - 4
+     - 0.2
+     - 9 (8 spacing on M4, 1 on M3)
+
+We stopped it after 79 minutes, in its fifth iteration, to route the global
+route of ``layers-1`` instead (see below). The router writes its log in
+blocks, and the log then showed only the start of the second iteration; the
+later iterations appeared only when the process ended. That stop was a
+mistake, and ``backend-7`` has no routed database and no sign-off verdict.
+The route of ``backend-6``'s frozen RTL would have ended in about 80 minutes
+at 8 threads, inside the target of two hours.
+
+``layers-1`` is the same run from the tree on, with 0.8 of M2 and 0.65 of M3
+held back at global route in place of 0.5 on both. It put 56% less on M2,
+had no overflow, and met setup (+0.3 ps) and hold (+11.7 / +9.3 ps) at global
+route with 3,523 hold cells.

@@ -145,14 +145,23 @@ OpenROAD (cells and macros).
      - 
      - 
    * - ``backend-7``
-     - detailed route, running when recorded
+     - detailed route, stopped in iteration 4
      - -22.7 at global route
      - -30.3
      - +16.2 / +9.2 at global route
      - 3,239 / 3,525
      - 0
-     - 15,982 router markers after iteration 0
+     - 15,982 router markers after iteration 0, 9 after iteration 4
      - 37,246 at global route
+   * - ``layers-1``
+     - global route, from the tree of ``backend-7``
+     - +0.3
+     - 0.0
+     - +11.7 / +9.3
+     - 3,239 / 3,523
+     - 0
+     - 
+     - 37,245
 
 Records:
 
@@ -162,7 +171,7 @@ Records:
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 * ``backend-6``: :doc:`2026-12-25-backend-6`
 * ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
-* ``backend-7``: :doc:`2026-12-25-backend-7`
+* ``backend-7`` and ``layers-1``: :doc:`2026-12-25-backend-7`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
