@@ -17,9 +17,11 @@ stopped after one iteration. The closure run `backend-7` carries the fixes
 found since then (the `rtl` check's cause in synthesis, the tag table grid,
 the SRAM clocks, the tree balancing, delay cells for hold and cell padding):
 it met hold at both corners at global route with 3,525 hold cells in place
-of 8,519, and missed setup there by 22.7 ps. Its detailed route was running
-when this was written. Detailed routing is the main open step: the first
-iteration takes about half an hour and leaves about 16,000 markers.
+of 8,519, and missed setup there by 22.7 ps. Its detailed route came down
+from 15,982 markers after the first iteration to 9 after the fifth, in 79
+minutes at 8 threads, and was stopped there. Run `layers-1` holds back more
+of M2 and M3 at global route and meets setup and hold there; its detailed
+route and sign-off run were in progress when this was written.
 
 ## Targets and results
 
@@ -36,9 +38,9 @@ iteration takes about half an hour and leaves about 16,000 markers.
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
 | Register clock arrivals, `clk` at global route | within 45 ps of the mean (5% of the period) | -27 / +41 ps at SS, -21 / +35 ps at FF (SRAMs 61 to 105 ps early by design) | `backend-7` |
 | Hold cells, tree and global route | as few as the tree allows | 3,239 and 3,525 in all (`backend-6`: 7,961 and 8,519) | `backend-7` |
-| Setup and hold at global route, SS | sign-off 0 | setup WNS -22.7 ps (TNS -30.3 ps), hold +16.2 ps (FF +9.2 ps) | `backend-7` |
-| Global route overflow | none | 0 | `backend-7` |
-| Detailed route | no violation | 15,982 after the first iteration (28.5 min); the route was still running when recorded | `backend-7` |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS +0.3 ps, hold +11.7 ps (FF +9.3 ps) | `layers-1` |
+| Global route overflow | none | 0 | `layers-1` |
+| Detailed route | no violation, at most about 2 hours | 15,982 markers after the first iteration, 9 after the fifth, 79 minutes at 8 threads; stopped there | `backend-7` |
 | Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | 2.54% | `backend-6` |
@@ -92,13 +94,11 @@ Each miss of the last sign-off run (`backend-6`) stands in
 `signoff/pending` with its figure and, where found, its cause and the run
 that carries the fix:
 
-- Detailed routing. The first iteration takes about 30 minutes at 8
-  threads and leaves about 16,000 markers, mostly end-of-line keep-out and
-  shorts between two signal nets on M2. Cell padding cut pin access from 7
-  minutes to 21 seconds but not the markers (`backend-7`). The next candidate
-  is to move global-route demand above M3. Because `backend-6` routed one
-  iteration only, its LVS found 898 shorts, DRC about 220 violations, and
-  the router's own check all of its markers.
+- Detailed routing. No whole route has reached sign-off yet. The route of
+  `backend-7` converged to 9 markers in 79 minutes and was stopped there;
+  `backend-6`, the last sign-off run, routed one iteration only, so its LVS
+  found 898 shorts, DRC about 220 violations, and the router's own check
+  all of its markers.
 - Setup misses by 13.6 ps on extracted parasitics in `backend-6` and by
   22.7 ps at global route in `backend-7`, on the same cone from
   `u_ingress.source_tag`. Hold missed by 8 to 13 ps at up to 20 endpoints in
