@@ -21,3 +21,6 @@ include flow/checks.mk
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# ECO LEVEL
+include flow/eco.mk
