@@ -2,7 +2,14 @@ KIT_UPDATE_DIR := build/kit
 KIT_UPDATE := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/banned_cells.tcl $(KIT_UPDATE_DIR)/setRC.tcl \
 	$(KIT_UPDATE_DIR)/rcx_patterns.rules $(KIT_UPDATE_DIR)/asap7_tech_1x_201209.lef
 
-.PHONY: kit-update kit-update-test
+ECO_DIR := build/eco
+ECO_START ?= $(FLOW_DIR)/final.odb
+ECO_START_SPEF ?= $(FLOW_DIR)/final.spef
+ECO_THREADS ?= 3
+ECO_ROUTE_THREADS ?= 2
+ECO_SETUP := $(FLOW_SETUP) flow/corners.tcl flow/eco_setup.tcl $(KIT_UPDATE) $(CONSTRAINTS)
+
+.PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes
 
 # KIT UPDATE
 kit-update: $(KIT_UPDATE)
@@ -12,3 +19,70 @@ $(KIT_UPDATE) &: scripts/kit_update.py
 
 kit-update-test:
 	tests/kit_update_cases.sh
+
+# SWAP, TIMING AND REPAIR
+eco: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/start.spef $(ECO_DIR)/changed_instances.tsv &: \
+		$(ECO_START) $(ECO_SETUP) flow/eco.tcl flow/eco_hold.tcl
+	@mkdir -p $(ECO_DIR)/reports
+	ECO_START=$(ECO_START) openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
+	ECO_CORNER=TT ECO_FROM=$(ECO_DIR)/eco_SS.odb ECO_TO=$(ECO_DIR)/eco_TT.odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_TT.log flow/eco_hold.tcl > /dev/null
+	ECO_CORNER=FF ECO_FROM=$(ECO_DIR)/eco_TT.odb ECO_TO=$(ECO_DIR)/eco.odb \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_FF.log flow/eco_hold.tcl > /dev/null
+	@grep -h '^eco:' $(ECO_DIR)/eco.log
+	@cat $(ECO_DIR)/reports/eco_SS.txt $(ECO_DIR)/reports/eco_TT.txt $(ECO_DIR)/reports/eco_FF.txt
+
+# The committed list of changed instances.
+eco-changes: $(ECO_DIR)/changed_instances.tsv
+	cp $< eco/changed_instances.tsv
+
+# DETAILED ROUTE, ANTENNAS, FILL AND VIEWS
+# ECO_ROUTE_END_ITER caps the router's iterations, as ROUTE_END_ITER does for rre.
+ECO_ROUTE_END_ITER ?=
+export ECO_ROUTE_END_ITER
+
+eco-route: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: \
+		$(ECO_DIR)/eco.odb $(ECO_SETUP) flow/eco_route.tcl
+	openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
+	@grep '^eco_route:' $(ECO_DIR)/eco_route.log
+	@cat $(ECO_DIR)/reports/final.corners.txt
+
+# GDS
+eco-gds: $(ECO_DIR)/final.gds
+
+ECO_LEFS := $(KIT_UPDATE_DIR)/asap7_tech_1x_201209.lef $(filter-out %/asap7_tech_1x_201209.lef,$(KIT_LEFS))
+
+$(ECO_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(KIT_UPDATE)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR)
+
+# The SRAMs have no layout in the kit, so they stay empty cells in the stream, as for rre.
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rre -rd in_def=$(ECO_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
+
+# TIMING BY MODE AND CORNER
+# The frozen layout at the kit's and at the new capacitance, the swapped one before repair, and the ECO's result.
+define eco_timing_rule
+$(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt: $(2) $(3) $(ECO_SETUP) flow/eco_timing.tcl
+	@mkdir -p $(ECO_DIR)/reports
+	ECO_TIMING_LABEL=$(1) ECO_TIMING_MODE=$(4) ECO_TIMING_CORNER=$(5) ECO_TIMING_ODB=$(2) ECO_TIMING_SPEF=$(3) \
+	  openroad -no_init -exit -threads 1 -log $(ECO_DIR)/timing_$(1)_$(4)_$(5).log flow/eco_timing.tcl > /dev/null
+ECO_TIMING += $(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt
+endef
+
+ECO_TIMING :=
+$(foreach mode,func shift,$(foreach corner,SS TT FF, \
+  $(eval $(call eco_timing_rule,frozen_kit,$(ECO_START),$(ECO_START_SPEF),$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,frozen,$(ECO_START),$(ECO_DIR)/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,swapped,$(ECO_DIR)/swapped.odb,$(ECO_DIR)/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,final,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.spef,$(mode),$(corner)))))
+
+# Each session takes about 2 GB and mostly one core; make -j3 runs three at once.
+eco-timing: $(ECO_TIMING)
+	@cat $(ECO_TIMING)

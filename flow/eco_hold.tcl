@@ -1,0 +1,30 @@
+source flow/setup.tcl
+source flow/util.tcl
+source flow/corners.tcl
+source flow/eco_setup.tcl
+
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+
+set ::clock_tree_built 1
+load_eco_corner $from $corner
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set slack_file [open $eco_dir/reports/eco_$corner.txt w]
+
+# PARASITICS
+# Nets that the earlier sessions added or changed have no extracted parasitics, so every net is
+# estimated first and the extraction then replaces the estimate wherever it applies.
+estimate_parasitics -placement
+read_spef $eco_dir/start.spef
+eco_slack "$corner before" $slack_file
+
+# HOLD REPAIR
+start_eco_repair
+set before [instance_states]
+repair_timing -hold -hold_margin 4 -verbose
+finish_eco_repair $before "hold repair at $corner"
+eco_slack "$corner repaired" $slack_file
+close $slack_file
+write_db $to

@@ -1,0 +1,69 @@
+source flow/setup.tcl
+source flow/util.tcl
+source flow/eco_setup.tcl
+
+read_lef $eco_tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_db $eco_dir/eco.odb
+source $eco_layer_rc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# WIRES OF CHANGED NETS
+# A net whose pins changed or moved loses its wires, so that the router rebuilds it whole from its new guides.
+set block [ord::get_db_block]
+set file [open $eco_dir/rerouted_nets.txt]
+set names [lsort -unique [split [string trim [read $file]] \n]]
+close $file
+set removed 0
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+}
+puts "eco_route: wires of $removed nets removed"
+
+# DETAILED ROUTE
+# ECO_ROUTE_END_ITER stops the router after that many iterations, as ROUTE_END_ITER does for rre.
+set end_args {}
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+    set end_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+    puts "eco_route: stopping after $::env(ECO_ROUTE_END_ITER) iterations"
+}
+set start [clock seconds]
+detailed_route -output_drc $eco_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_args
+puts "eco_route: detailed route took [expr {([clock seconds] - $start) / 60}] min"
+
+set violations 0
+if {[file exists $eco_dir/reports/route_drc.rpt]} {
+    set file [open $eco_dir/reports/route_drc.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match violation* $line]} { incr violations }
+    }
+    close $file
+}
+puts "eco_route: $violations routing violations"
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check stands in for repair, as for rre.
+check_antennas -report_file $eco_dir/reports/antennas.txt
+
+# FILL
+set fillers {}
+foreach flavor $vt_flavors {
+    lappend fillers FILLERxp5_ASAP7_75t_$flavor FILLER_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# VIEWS
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
+write_verilog $eco_dir/final.v
+
+# EXTRACTION AT THE NEW CAPACITANCE
+extract_eco_parasitics $eco_rules $eco_dir/final.spef

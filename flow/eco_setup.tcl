@@ -1,0 +1,158 @@
+# ECO LEVEL
+set eco_dir build/eco
+set kit_update_dir build/kit
+set eco_start build/flow/final.odb
+if {[info exists ::env(ECO_START)]} { set eco_start $::env(ECO_START) }
+
+# UPDATED KIT
+set eco_tech_lef $kit_update_dir/asap7_tech_1x_201209.lef
+set eco_rules $kit_update_dir/rcx_patterns.rules
+set eco_layer_rc $kit_update_dir/setRC.tcl
+source $kit_update_dir/banned_cells.tcl
+
+# One corner a session, as sign-off times them. With several corners loaded, at_mean_arrival picks one
+# reference register for all of them, which moved input hold paths by up to 11 ps against sign-off's.
+proc load_eco_corner {odb corner} {
+    global eco_tech_lef cell_lefs macro_lefs macro_libs eco_layer_rc
+    read_lef $eco_tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat [kit_libs $corner] $macro_libs] {
+        read_liberty $lib
+    }
+    read_db $odb
+    source $eco_layer_rc
+    set_wire_rc -clock -layer M5
+}
+
+proc extract_eco_parasitics {rules spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+}
+
+proc eco_slack {label {file ""}} {
+    set line [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f slew %d capacitance %d" $label \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    puts $line
+    if {$file ne ""} { puts $file $line }
+}
+
+# REPAIR SESSIONS
+proc start_eco_repair {} {
+    global dont_use banned_cells signal_layers clock_layers
+    set_dont_use [concat $dont_use $banned_cells]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment M2-M3 0.5
+    set_global_routing_layer_adjustment M4-M5 0.3
+    set_global_routing_layer_adjustment M6-M7 0.1
+    global_route -start_incremental
+}
+
+# Master, place and connections of every logic instance, to find what a step changed.
+proc instance_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE BLOCK CORE_TIEHIGH CORE_TIELOW}} { continue }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $states
+}
+
+# Flavors of one cell differ only in their implant layers, so a swap between them keeps every wire.
+proc same_pins {a b} {
+    set db [ord::get_db]
+    set first [$db findMaster $a]
+    set second [$db findMaster $b]
+    if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} { return 0 }
+    foreach mterm [$first getMTerms] {
+        set other [$second findMTerm [$mterm getName]]
+        if {$other eq "NULL"} { return 0 }
+        set box [$mterm getBBox]
+        set other_box [$other getBBox]
+        if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Appends each changed instance to the list and each net on it to the nets to reroute. Returns the
+# instances that were added or changed footprint, which legalization may move.
+proc record_changes {before after reason} {
+    global eco_dir
+    set changes [open $eco_dir/changed_instances.tsv a]
+    set nets [open $eco_dir/rerouted_nets.txt a]
+    set movable {}
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            puts $changes [join [list $name [lindex $state 0] removed $reason] \t]
+            foreach {pin net} [lindex $state 3] { puts $nets $net }
+            continue
+        }
+        set now [dict get $after $name]
+        if {$now eq $state} { continue }
+        set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && [same_pins [lindex $state 0] [lindex $now 0]]}]
+        if {!$kept} {
+            foreach {pin net} [concat [lindex $state 3] [lindex $now 3]] { puts $nets $net }
+        }
+        if {[lindex $now 0] ne [lindex $state 0]} {
+            puts $changes [join [list $name [lindex $state 0] [lindex $now 0] $reason] \t]
+            if {!$kept} { lappend movable $name }
+        } elseif {[lrange $now 1 2] ne [lrange $state 1 2]} {
+            puts $changes [join [list $name [lindex $state 0] [lindex $now 0] "moved by legalization"] \t]
+        } elseif {[lsort [dict values [lindex $now 3]]] eq [lsort [dict values [lindex $state 3]]]} {
+            puts $changes [join [list $name [lindex $state 0] [lindex $now 0] "pins swapped, $reason"] \t]
+        }
+    }
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            puts $changes [join [list $name added [lindex $state 0] $reason] \t]
+            foreach {pin net} [lindex $state 3] { puts $nets $net }
+            lappend movable $name
+        }
+    }
+    close $changes
+    close $nets
+    return $movable
+}
+
+# Only instances that the session added or resized to another width may move, and the incremental
+# global route then rebuilds the guides of every net whose pins changed.
+proc finish_eco_repair {before reason} {
+    set after [instance_states]
+    set movable [record_changes $before $after $reason]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getName] ni $movable && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set placed [instance_states]
+    set changes [open $::eco_dir/changed_instances.tsv a]
+    foreach name $movable {
+        set state [dict get $after $name]
+        if {[dict exists $before $name] && [lrange [dict get $placed $name] 1 2] ne [lrange $state 1 2]} {
+            puts $changes [join [list $name [lindex $state 0] [lindex $state 0] "moved by legalization"] \t]
+        }
+    }
+    close $changes
+    global_route -end_incremental
+    global_connect
+}

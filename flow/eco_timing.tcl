@@ -1,0 +1,23 @@
+source flow/setup.tcl
+source flow/util.tcl
+source flow/eco_setup.tcl
+
+# One session per mode and corner, as sign-off times them.
+set odb $::env(ECO_TIMING_ODB)
+set spef $::env(ECO_TIMING_SPEF)
+set mode $::env(ECO_TIMING_MODE)
+set corner $::env(ECO_TIMING_CORNER)
+set label $::env(ECO_TIMING_LABEL)
+
+set ::clock_tree_built 1
+load_eco_corner $odb $corner
+read_constraints $mode
+set_propagated_clock [all_clocks]
+read_spef $spef
+
+set name ${label}_${mode}_$corner
+set file [open $eco_dir/reports/timing_$name.txt w]
+eco_slack "$label $mode $corner" $file
+close $file
+report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_hold.rpt
