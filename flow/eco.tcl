@@ -4,10 +4,7 @@ source flow/corners.tcl
 source flow/eco_setup.tcl
 
 # Setup binds at SS, so this session repairs everything there. TT and FF follow in eco_hold.tcl.
-set ::clock_tree_built 1
 load_eco_corner $eco_start SS
-read_flow_constraints
-set_propagated_clock [all_clocks]
 file mkdir $eco_dir/reports
 set slack_file [open $eco_dir/reports/eco_SS.txt w]
 
@@ -15,6 +12,10 @@ set slack_file [open $eco_dir/reports/eco_SS.txt w]
 # Swapping flavors keeps every pin shape, so one extraction of the frozen layout serves the swapped one.
 extract_eco_parasitics $eco_rules $eco_dir/start.spef
 read_spef $eco_dir/start.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_eco_constraints $eco_dir/start.spef
 eco_slack "SS frozen" $slack_file
 
 # BANNED CELLS

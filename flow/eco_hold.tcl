@@ -7,10 +7,7 @@ set corner $::env(ECO_CORNER)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
 
-set ::clock_tree_built 1
 load_eco_corner $from $corner
-read_flow_constraints
-set_propagated_clock [all_clocks]
 set slack_file [open $eco_dir/reports/eco_$corner.txt w]
 
 # PARASITICS
@@ -18,6 +15,10 @@ set slack_file [open $eco_dir/reports/eco_$corner.txt w]
 # estimated first and the extraction then replaces the estimate wherever it applies.
 estimate_parasitics -placement
 read_spef $eco_dir/start.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_eco_constraints $eco_dir/start.spef
 eco_slack "$corner before" $slack_file
 
 # HOLD REPAIR

@@ -2,12 +2,7 @@ source flow/setup.tcl
 source flow/util.tcl
 source flow/eco_setup.tcl
 
-read_lef $eco_tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_db $eco_dir/eco.odb
-source $eco_layer_rc
+load_eco_corner $eco_dir/eco.odb SS
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # WIRES OF CHANGED NETS

@@ -26,6 +26,19 @@ proc load_eco_corner {odb corner} {
     set_wire_rc -clock -layer M5
 }
 
+# The SDC places each port delay at the register nearest the mean clock arrival, so it is read once
+# the parasitics are in, and the parasitics again after it, as sign-off does. The repair sessions
+# use the flow's constraints, which leave scan enable free.
+proc read_eco_constraints {spef {mode flow}} {
+    if {$mode eq "flow"} {
+        read_flow_constraints
+    } else {
+        read_constraints $mode
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+}
+
 proc extract_eco_parasitics {rules spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules

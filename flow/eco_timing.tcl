@@ -9,11 +9,10 @@ set mode $::env(ECO_TIMING_MODE)
 set corner $::env(ECO_TIMING_CORNER)
 set label $::env(ECO_TIMING_LABEL)
 
-set ::clock_tree_built 1
 load_eco_corner $odb $corner
-read_constraints $mode
-set_propagated_clock [all_clocks]
 read_spef $spef
+set ::clock_tree_built 1
+read_eco_constraints $spef $mode
 
 set name ${label}_${mode}_$corner
 set file [open $eco_dir/reports/timing_$name.txt w]
