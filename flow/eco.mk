@@ -9,7 +9,7 @@ ECO_THREADS ?= 3
 ECO_ROUTE_THREADS ?= 2
 ECO_SETUP := $(FLOW_SETUP) flow/corners.tcl flow/eco_setup.tcl $(KIT_UPDATE) $(CONSTRAINTS)
 
-.PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes
+.PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes eco-banned eco-banned-test
 
 # KIT UPDATE
 kit-update: $(KIT_UPDATE)
@@ -86,3 +86,10 @@ $(foreach mode,func shift,$(foreach corner,SS TT FF, \
 # Each session takes about 2 GB and mostly one core; make -j3 runs three at once.
 eco-timing: $(ECO_TIMING)
 	@cat $(ECO_TIMING)
+
+# NO BANNED CELL
+eco-banned: $(ECO_DIR)/final.odb $(KIT_UPDATE)
+	scripts/check_banned.sh $(ECO_DIR)/final.odb $(KIT_UPDATE_DIR)/banned_cells.txt
+
+eco-banned-test: $(ECO_DIR)/final.odb $(KIT_UPDATE)
+	tests/check_banned_cases.sh $(ECO_DIR)/final.odb
