@@ -9,7 +9,8 @@ ECO_THREADS ?= 3
 ECO_ROUTE_THREADS ?= 2
 ECO_SETUP := $(FLOW_SETUP) flow/corners.tcl flow/eco_setup.tcl $(KIT_UPDATE) $(CONSTRAINTS)
 
-.PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes eco-banned eco-banned-test
+.PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes eco-banned eco-banned-test \
+	eco-signoff eco-cell-mix eco-check-floorplan eco-scan-shift
 
 # KIT UPDATE
 kit-update: $(KIT_UPDATE)
@@ -93,3 +94,24 @@ eco-banned: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 
 eco-banned-test: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 	tests/check_banned_cases.sh $(ECO_DIR)/final.odb
+
+# SIGN-OFF
+# The command's run on rre_eco, then the project's own checks on the ECO database; every one runs even after a failure.
+ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix eco-check-floorplan eco-scan-shift
+
+eco-signoff: $(FLOW_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_UPDATE)
+	@status=0; \
+	signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for check in $(ECO_SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+eco-cell-mix: $(ECO_DIR)/final.odb
+	scripts/cell_mix.sh $(ECO_DIR)/final.odb
+
+eco-check-floorplan: $(ECO_DIR)/final.odb
+	CHECK_ODB=$(ECO_DIR)/final.odb $(OPENROAD) -log $(ECO_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+
+eco-scan-shift: $(ECO_DIR)/final.v $(FLOW_DIR)/reports/scan_chains.txt
+	scripts/scan_shift.sh $(ECO_DIR)/final.v $(FLOW_DIR)/reports/scan_chains.txt
