@@ -24,9 +24,13 @@ kit-update-test:
 # SWAP, TIMING AND REPAIR
 eco: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/start.spef $(ECO_DIR)/changed_instances.tsv &: \
-		$(ECO_START) $(ECO_SETUP) flow/eco.tcl flow/eco_hold.tcl
+$(ECO_DIR)/start.spef: $(ECO_START) $(ECO_SETUP) flow/eco_extract.tcl
 	@mkdir -p $(ECO_DIR)/reports
+	ECO_EXTRACT_ODB=$(ECO_START) ECO_EXTRACT_SPEF=$@ \
+	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/start_extract.log flow/eco_extract.tcl > /dev/null
+
+$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: \
+		$(ECO_START) $(ECO_DIR)/start.spef $(ECO_SETUP) flow/eco.tcl flow/eco_hold.tcl
 	ECO_START=$(ECO_START) openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
 	ECO_CORNER=TT ECO_FROM=$(ECO_DIR)/eco_SS.odb ECO_TO=$(ECO_DIR)/eco_TT.odb \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_TT.log flow/eco_hold.tcl > /dev/null
@@ -68,11 +72,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
 
 # TIMING BY MODE AND CORNER
-# The frozen layout at the kit's and at the new capacitance, the swapped one before repair, and the ECO's result.
+# The frozen layout at the kit's and at the new capacitance, the swapped one before repair, the repaired
+# one before its detailed route (changed nets estimated), and the ECO's result.
 define eco_timing_rule
 $(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt: $(2) $(3) $(ECO_SETUP) flow/eco_timing.tcl
 	@mkdir -p $(ECO_DIR)/reports
 	ECO_TIMING_LABEL=$(1) ECO_TIMING_MODE=$(4) ECO_TIMING_CORNER=$(5) ECO_TIMING_ODB=$(2) ECO_TIMING_SPEF=$(3) \
+	  ECO_TIMING_ESTIMATE=$(if $(filter repaired,$(1)),1,0) \
 	  openroad -no_init -exit -threads 1 -log $(ECO_DIR)/timing_$(1)_$(4)_$(5).log flow/eco_timing.tcl > /dev/null
 ECO_TIMING += $(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt
 endef
@@ -82,6 +88,7 @@ $(foreach mode,func shift,$(foreach corner,SS TT FF, \
   $(eval $(call eco_timing_rule,frozen_kit,$(ECO_START),$(ECO_START_SPEF),$(mode),$(corner))) \
   $(eval $(call eco_timing_rule,frozen,$(ECO_START),$(ECO_DIR)/start.spef,$(mode),$(corner))) \
   $(eval $(call eco_timing_rule,swapped,$(ECO_DIR)/swapped.odb,$(ECO_DIR)/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,repaired,$(ECO_DIR)/eco.odb,$(ECO_DIR)/start.spef,$(mode),$(corner))) \
   $(eval $(call eco_timing_rule,final,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.spef,$(mode),$(corner)))))
 
 # Each session takes about 2 GB and mostly one core; make -j3 runs three at once.

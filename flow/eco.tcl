@@ -10,7 +10,6 @@ set slack_file [open $eco_dir/reports/eco_SS.txt w]
 
 # PARASITICS AT THE NEW CAPACITANCE
 # Swapping flavors keeps every pin shape, so one extraction of the frozen layout serves the swapped one.
-extract_eco_parasitics $eco_rules $eco_dir/start.spef
 read_spef $eco_dir/start.spef
 
 # CONSTRAINTS

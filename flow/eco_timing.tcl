@@ -10,6 +10,12 @@ set corner $::env(ECO_TIMING_CORNER)
 set label $::env(ECO_TIMING_LABEL)
 
 load_eco_corner $odb $corner
+
+# The repaired database before its detailed route has nets that the extraction does not know,
+# so every net is estimated first and the extraction replaces the estimate wherever it applies.
+if {[info exists ::env(ECO_TIMING_ESTIMATE)] && $::env(ECO_TIMING_ESTIMATE)} {
+    estimate_parasitics -placement
+}
 read_spef $spef
 set ::clock_tree_built 1
 read_eco_constraints $spef $mode
