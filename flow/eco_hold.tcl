@@ -11,14 +11,14 @@ load_eco_corner $from $corner
 set slack_file [open $eco_dir/reports/eco_$corner.txt w]
 
 # PARASITICS
-# Nets that the earlier sessions added or changed have no extracted parasitics, so every net is
-# estimated first and the extraction then replaces the estimate wherever it applies.
+# Nets that the earlier sessions added or changed are estimated, and every other net keeps its extraction.
+write_kept_spef $eco_dir/start.spef $eco_dir/rerouted_nets.txt $eco_dir/kept_$corner.spef
 estimate_parasitics -placement
-read_spef $eco_dir/start.spef
+read_spef $eco_dir/kept_$corner.spef
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_eco_constraints $eco_dir/start.spef
+read_eco_constraints $eco_dir/kept_$corner.spef
 eco_slack "$corner before" $slack_file
 
 # HOLD REPAIR

@@ -39,6 +39,39 @@ proc read_eco_constraints {spef {mode flow}} {
     read_spef $spef
 }
 
+# A copy of the extraction without the nets whose pins an earlier session changed, whose parasitics
+# would otherwise describe their old shape. Those nets keep the placement estimate.
+proc write_kept_spef {spef nets_file kept} {
+    set changed [dict create]
+    set file [open $nets_file]
+    while {[gets $file name] >= 0} {
+        dict set changed $name 1
+    }
+    close $file
+    set in [open $spef]
+    set out [open $kept w]
+    set names [dict create]
+    set section ""
+    set skip 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*NAME_MAP*} $line]} {
+            set section map
+        } elseif {[string match {\*D_NET *} $line]} {
+            set section nets
+            set index [lindex $line 1]
+            set skip [expr {[dict exists $names $index] && [dict exists $changed [dict get $names $index]]}]
+        } elseif {$section eq "map" && [string match {\*[0-9]*} $line]} {
+            dict set names [lindex [split $line] 0] [lindex [split $line] 1]
+        } elseif {[string match {\*PORTS*} $line]} {
+            set section ""
+        }
+        if {!$skip} { puts $out $line }
+        if {$skip && [string match {\*END*} $line]} { set skip 0 }
+    }
+    close $in
+    close $out
+}
+
 proc extract_eco_parasitics {rules spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules

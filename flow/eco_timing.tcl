@@ -11,9 +11,12 @@ set label $::env(ECO_TIMING_LABEL)
 
 load_eco_corner $odb $corner
 
-# The repaired database before its detailed route has nets that the extraction does not know,
-# so every net is estimated first and the extraction replaces the estimate wherever it applies.
+# Before its detailed route, the repaired database keeps the extraction only on nets that the ECO
+# left alone, and the others are estimated.
 if {[info exists ::env(ECO_TIMING_ESTIMATE)] && $::env(ECO_TIMING_ESTIMATE)} {
+    set kept $eco_dir/kept_${label}_${mode}_$corner.spef
+    write_kept_spef $spef $eco_dir/rerouted_nets.txt $kept
+    set spef $kept
     estimate_parasitics -placement
 }
 read_spef $spef
