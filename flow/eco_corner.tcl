@@ -1,0 +1,38 @@
+source flow/setup.tcl
+source flow/util.tcl
+source flow/corners.tcl
+source flow/eco_setup.tcl
+
+set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set repairs $::env(ECO_REPAIRS)
+set step $::env(ECO_STEP)
+
+load_eco_corner $from $corner
+set slack_file [open $eco_dir/reports/eco_$step.txt w]
+
+# PARASITICS
+# Nets that the earlier sessions added or changed are estimated, and every other net keeps its extraction.
+write_kept_spef $eco_dir/start.spef $eco_dir/rerouted_nets.txt $eco_dir/kept_$step.spef
+estimate_parasitics -placement
+read_spef $eco_dir/kept_$step.spef
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_eco_constraints $eco_dir/kept_$step.spef
+eco_slack "$step before" $slack_file
+
+# REPAIR
+start_eco_repair
+set before [instance_states]
+if {"setup" in $repairs} {
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
+}
+if {"hold" in $repairs} {
+    repair_timing -hold -hold_margin 4 -verbose
+}
+finish_eco_repair $before "[join $repairs " and "] repair at $corner"
+eco_slack "$step repaired" $slack_file
+close $slack_file
+write_db $to
