@@ -30,7 +30,7 @@ $(ECO_DIR)/start.spef: $(ECO_START) $(ECO_SETUP) flow/eco_extract.tcl
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/start_extract.log flow/eco_extract.tcl > /dev/null
 
 # Setup binds at SS, so eco.tcl repairs everything there. Hold follows at TT and FF, and a last
-# session at SS takes back what their buffers cost.
+# session at SS takes back what their buffers cost and the slew of nets that legalization stretched.
 $(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: \
 		$(ECO_START) $(ECO_DIR)/start.spef $(ECO_SETUP) flow/eco.tcl flow/eco_corner.tcl
 	ECO_START=$(ECO_START) openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
@@ -38,7 +38,7 @@ $(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_TT.log flow/eco_corner.tcl > /dev/null
 	ECO_STEP=FF ECO_CORNER=FF ECO_REPAIRS=hold ECO_FROM=$(ECO_DIR)/eco_TT.odb ECO_TO=$(ECO_DIR)/eco_FF.odb \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_FF.log flow/eco_corner.tcl > /dev/null
-	ECO_STEP=SS_last ECO_CORNER=SS ECO_REPAIRS="setup hold" ECO_FROM=$(ECO_DIR)/eco_FF.odb ECO_TO=$(ECO_DIR)/eco.odb \
+	ECO_STEP=SS_last ECO_CORNER=SS ECO_REPAIRS="design setup hold" ECO_FROM=$(ECO_DIR)/eco_FF.odb ECO_TO=$(ECO_DIR)/eco.odb \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_SS_last.log flow/eco_corner.tcl > /dev/null
 	@grep -h '^eco:' $(ECO_DIR)/eco.log
 	@cat $(addprefix $(ECO_DIR)/reports/eco_,$(addsuffix .txt,SS TT FF SS_last))

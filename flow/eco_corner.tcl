@@ -26,6 +26,9 @@ eco_slack "$step before" $slack_file
 # REPAIR
 start_eco_repair
 set before [instance_states]
+if {"design" in $repairs} {
+    repair_design
+}
 if {"setup" in $repairs} {
     repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
 }
@@ -33,6 +36,20 @@ if {"hold" in $repairs} {
     repair_timing -hold -hold_margin 4 -verbose
 }
 finish_eco_repair $before "[join $repairs " and "] repair at $corner"
+
+# SLEW AFTER LEGALIZATION
+# Legalization can push a new repeater out of a macro column far from where the repair put it, so the
+# nets are estimated again at their final places and the slew repair runs once more.
+if {"design" in $repairs} {
+    write_kept_spef $eco_dir/start.spef $eco_dir/rerouted_nets.txt $eco_dir/kept_$step.spef
+    estimate_parasitics -placement
+    read_spef $eco_dir/kept_$step.spef
+    eco_slack "$step legalized" $slack_file
+    start_eco_repair
+    set before [instance_states]
+    repair_design
+    finish_eco_repair $before "slew repair at $corner after legalization"
+}
 eco_slack "$step repaired" $slack_file
 close $slack_file
 write_db $to

@@ -61,7 +61,8 @@ proc write_kept_spef {spef nets_file kept} {
             set index [lindex $line 1]
             set skip [expr {[dict exists $names $index] && [dict exists $changed [dict get $names $index]]}]
         } elseif {$section eq "map" && [string match {\*[0-9]*} $line]} {
-            dict set names [lindex [split $line] 0] [lindex [split $line] 1]
+            # The extraction escapes the dots of flattened names, which the database keeps plain.
+            dict set names [lindex [split $line] 0] [string map {\\. .} [lindex [split $line] 1]]
         } elseif {[string match {\*PORTS*} $line]} {
             set section ""
         }

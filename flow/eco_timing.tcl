@@ -29,3 +29,4 @@ eco_slack "$label $mode $corner" $file
 close $file
 report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/timing_${name}_electrical.rpt
