@@ -162,6 +162,15 @@ OpenROAD (cells and macros).
      - 0
      - 
      - 37,245
+   * - ``eco-1``
+     - ECO repair and incremental global route; detailed route out of memory
+     - +5.7 with changed nets estimated (-34.5 before repair)
+     - 0.0
+     - +5.2 / +4.0, changed nets estimated
+     - 100 added by the ECO to the 8,519 of ``backend-6``
+     - 
+     - not routed
+     - 
 
 Records:
 
@@ -170,8 +179,10 @@ Records:
 * ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 * ``backend-6``: :doc:`2026-12-25-backend-6`
+<<<<<<< HEAD
 * ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
 * ``backend-7`` and ``layers-1``: :doc:`2026-12-25-backend-7`
+* ``eco-1``: :doc:`2026-12-25-eco-1`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
