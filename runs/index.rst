@@ -179,7 +179,6 @@ Records:
 * ``backend-2`` to ``backend-5``: :doc:`2026-12-25-backend-second-pass`
 * ``skid-1``, ``scan-1`` and ``restitch-1``: :doc:`2026-12-25-rtl-freeze`
 * ``backend-6``: :doc:`2026-12-25-backend-6`
-<<<<<<< HEAD
 * ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
 * ``backend-7`` and ``layers-1``: :doc:`2026-12-25-backend-7`
 * ``eco-1``: :doc:`2026-12-25-eco-1`
