@@ -83,6 +83,7 @@ package).
 | `make place`, `make groute` | The flow up to a stage, each stage saved as a database in `build/flow/` |
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
 | `make signoff` | The whole flow to GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ROUTE_END_ITER=N` stops detailed routing after iteration N, as in `backend-6`) |
+| `make kit-update`, `make eco`, `make eco-signoff` | The updated kit in `build/kit/` (banned cells derived from Liberty and LEF, wire capacitance raised), the ECO stage of `rre_eco` on the routed `rre` database, and the `rre_eco` sign-off run with the banned-cell check |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, SDC per mode and pin order of a level in `build/handoff/LEVEL/` (`HANDOFF_LEVEL=rre` by default), described in `doc/integration.rst` |
 
 A clean `make ci` took 34 minutes on 15 cores, beside a detailed route. `build/` may be a link to a cache folder. Every stage depends on the content
@@ -128,3 +129,9 @@ that carries the fix:
 - The floorplan check of the final database and its routed negative cases
   (`check-floorplan-final-test`) passed when run by themselves on the
   database of `backend-6`, and have not yet run inside `make signoff`.
+- The ECO level `rre_eco` (run `eco-1`, on the database of `backend-6`):
+  36 banned cells derived, 20 banned instances swapped, the new
+  capacitance costs 20.9 ps of setup at SS, and repair wins it back with
+  changed nets estimated. Its detailed route ran out of memory at 2 threads,
+  so the ECO has no routed database, GDS or sign-off run yet, and
+  `make signoff` does not yet build it. Release 1.0 is not named.
