@@ -111,8 +111,9 @@ eco-banned-test: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix eco-check-floorplan eco-scan-shift
 
 eco-signoff: $(FLOW_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_UPDATE)
-	@status=0; \
-	signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	@mkdir -p $(ECO_DIR)
+	@signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
+	@status=$$(cat $(ECO_DIR)/signoff.status); \
 	for check in $(ECO_SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
