@@ -150,3 +150,12 @@ at 8 threads, inside the target of two hours.
 held back at global route in place of 0.5 on both. It put 56% less on M2,
 had no overflow, and met setup (+0.3 ps) and hold (+11.7 / +9.3 ps) at global
 route with 3,523 hold cells.
+
+The detailed route of ``layers-1`` left 13,491 markers after its first
+iteration (30.5 minutes, beside a CI run), against 15,982 for ``backend-7``:
+shorts on M2 fell from 1,129 to 402 and end-of-line keep-out on M2 from
+4,824 to 3,669. In its second iteration the kernel ended it for lack of
+memory, when a dry run of ``make signoff`` had started a whole sign-off run
+beside it: make executes a recipe line that calls ``$(MAKE)`` even under
+``-n``. The sign-off run now has a recipe line of its own. The route of
+``layers-1`` was started again.

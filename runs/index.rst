@@ -154,14 +154,14 @@ OpenROAD (cells and macros).
      - 15,982 router markers after iteration 0, 9 after iteration 4
      - 37,246 at global route
    * - ``layers-1``
-     - global route, from the tree of ``backend-7``
-     - +0.3
+     - detailed route, ended by lack of memory in iteration 1; started again
+     - +0.3 at global route
      - 0.0
-     - +11.7 / +9.3
+     - +11.7 / +9.3 at global route
      - 3,239 / 3,523
      - 0
-     - 
-     - 37,245
+     - 13,491 router markers after iteration 0
+     - 37,245 at global route
    * - ``eco-1``
      - ECO repair and incremental global route; detailed route out of memory
      - +5.7 with changed nets estimated (-34.5 before repair)

@@ -20,8 +20,9 @@ it met hold at both corners at global route with 3,525 hold cells in place
 of 8,519, and missed setup there by 22.7 ps. Its detailed route came down
 from 15,982 markers after the first iteration to 9 after the fifth, in 79
 minutes at 8 threads, and was stopped there. Run `layers-1` holds back more
-of M2 and M3 at global route and meets setup and hold there; its detailed
-route and sign-off run were in progress when this was written.
+of M2 and M3 at global route, meets setup and hold there, and left 13,491
+markers after the first routing iteration; its route was running again when
+this was written.
 
 ## Targets and results
 
