@@ -159,3 +159,36 @@ memory, when a dry run of ``make signoff`` had started a whole sign-off run
 beside it: make executes a recipe line that calls ``$(MAKE)`` even under
 ``-n``. The sign-off run now has a recipe line of its own. The route of
 ``layers-1`` was started again.
+
+The second route of ``layers-1`` ran alone and converged faster than that of
+``backend-7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Time (min)
+     - Markers after it
+   * - 0
+     - 24.8
+     - 13,491
+   * - 1
+     - 34.1
+     - 1,038
+   * - 2
+     - 6.3
+     - 440
+   * - 3
+     - 1.8
+     - 12
+   * - 4 to 26
+     - about 1 each
+     - 8, all spacing on M4
+
+After 67 minutes the route was down to 8 spacing markers on M4, and the
+router's later iterations on the stubborn tiles did not remove them. It was
+still iterating when this record was written (iteration 27, about 85 minutes
+in), so there is no final database, extracted timing or sign-off verdict for
+``layers-1`` yet. The same 8 M4 markers (with one on M3) were left by
+``backend-7``. Where they lie is not yet known; they are the first candidate
+for the scripted repair on the routed database.

@@ -154,13 +154,13 @@ OpenROAD (cells and macros).
      - 15,982 router markers after iteration 0, 9 after iteration 4
      - 37,246 at global route
    * - ``layers-1``
-     - detailed route, ended by lack of memory in iteration 1; started again
+     - detailed route, 8 markers left after iteration 26
      - +0.3 at global route
      - 0.0
      - +11.7 / +9.3 at global route
      - 3,239 / 3,523
      - 0
-     - 13,491 router markers after iteration 0
+     - 13,491 router markers after iteration 0, 8 (M4 spacing) from iteration 4 on
      - 37,245 at global route
    * - ``eco-1``
      - ECO repair and incremental global route; detailed route out of memory

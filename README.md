@@ -20,9 +20,10 @@ it met hold at both corners at global route with 3,525 hold cells in place
 of 8,519, and missed setup there by 22.7 ps. Its detailed route came down
 from 15,982 markers after the first iteration to 9 after the fifth, in 79
 minutes at 8 threads, and was stopped there. Run `layers-1` holds back more
-of M2 and M3 at global route, meets setup and hold there, and left 13,491
-markers after the first routing iteration; its route was running again when
-this was written.
+of M2 and M3 at global route and meets setup and hold there. Its route came
+down to 8 spacing markers on M4 after four iterations (67 minutes), which
+the later iterations did not remove; it was still iterating when this was
+written, so no routed database has been timed or signed off.
 
 ## Targets and results
 
@@ -41,7 +42,7 @@ this was written.
 | Hold cells, tree and global route | as few as the tree allows | 3,239 and 3,525 in all (`backend-6`: 7,961 and 8,519) | `backend-7` |
 | Setup and hold at global route, SS | sign-off 0 | setup WNS +0.3 ps, hold +11.7 ps (FF +9.3 ps) | `layers-1` |
 | Global route overflow | none | 0 | `layers-1` |
-| Detailed route | no violation, at most about 2 hours | 15,982 markers after the first iteration, 9 after the fifth, 79 minutes at 8 threads; stopped there | `backend-7` |
+| Detailed route | no violation, at most about 2 hours | 13,491 markers after the first iteration, 8 (M4 spacing) after the fourth, 67 minutes at 8 threads; later iterations left the 8 | `layers-1` |
 | Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | 2.54% | `backend-6` |
