@@ -190,5 +190,12 @@ router's later iterations on the stubborn tiles did not remove them. It was
 still iterating when this record was written (iteration 27, about 85 minutes
 in), so there is no final database, extracted timing or sign-off verdict for
 ``layers-1`` yet. The same 8 M4 markers (with one on M3) were left by
-``backend-7``. Where they lie is not yet known; they are the first candidate
-for the scripted repair on the routed database.
+``backend-7``. The router's report of iteration 45 places every one of them
+where two macros of a column abut: the wire on the upper macro's
+``rd_out[0]`` pin, whose pin lies at the macro's bottom edge, is closer than
+the M4 spacing to the obstruction of the macro below it (for example at
+103.21, 116.88 um between the low and high halves of row group 0, and at
+279.50, 167.28 um under the tag table). They come from the floorplan, which
+stacks the macros with no gap, and no routing iteration can remove them.
+A gap of a few M4 pitches between stacked macros is the fix for the next
+run.

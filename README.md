@@ -22,8 +22,10 @@ from 15,982 markers after the first iteration to 9 after the fifth, in 79
 minutes at 8 threads, and was stopped there. Run `layers-1` holds back more
 of M2 and M3 at global route and meets setup and hold there. Its route came
 down to 8 spacing markers on M4 after four iterations (67 minutes), which
-the later iterations did not remove; it was still iterating when this was
-written, so no routed database has been timed or signed off.
+the later iterations did not remove. Each lies where two stacked macros
+abut, at the upper macro's `rd_out[0]` pin, so the next run needs a small
+gap between stacked macros. No routed database has been timed or signed
+off yet.
 
 ## Targets and results
 
