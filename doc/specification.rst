@@ -400,7 +400,11 @@ this outline.
    | scan_          reg_             clk, rst_n                      | 30 x 30  |
    +-----------------------------------------------------------------------------+
 
-* Five macro columns sit flush with the north core edge, each 168 um tall.
+* Five macro columns sit flush with the north core edge. Macros stacked in
+  one column stand 2.16 um apart (45 M4 pitches, 8 rows): abutting macros
+  left the router an M4 spacing fault at the lowest read-data pin of each
+  upper macro, against the obstruction of the macro below. A staging column
+  is 170.16 um tall, the check column 174.48 um.
   A staging column holds the low and high halves of one row group, so the
   two macros that face each other across a channel hold the same bits of two
   row groups at the same height, and each first-level mux joins two pins level

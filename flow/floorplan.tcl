@@ -49,8 +49,11 @@ proc macro_named {pattern} {
     return [lindex $found 0]
 }
 
+# Stack the macros of one column down from the north core edge. Abutting macros left the router
+# an M4 spacing marker at the lowest read-data pin of each upper macro, against the obstruction of
+# the macro below (run layers-1); the gap is a multiple of the M4 pitch, so pins stay on tracks.
 proc place_column {x orientation patterns} {
-    global core_top
+    global core_top stack_gap
     set y $core_top
     foreach pattern $patterns {
         set inst [macro_named $pattern]
@@ -58,6 +61,7 @@ proc place_column {x orientation patterns} {
         set y [expr {$y - $height}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
         $inst setPlacementStatus FIRM
+        set y [expr {$y - $stack_gap}]
     }
 }
 

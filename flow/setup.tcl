@@ -72,6 +72,7 @@ set macro_area_um2 26136
 set column_height 168.0
 set column_x0 70.0                     ;# west edge of column A
 set channel_width 20.0
+set stack_gap 2.16                     ;# between macros stacked in one column (45 M4 pitches, 8 rows)
 set keepout_size 30.0
 set pin_h_layer M4
 set pin_v_layer M5

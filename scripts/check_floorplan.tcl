@@ -209,16 +209,18 @@ foreach inst $macros {
     }
 }
 
-# Each macro column is flush with the north core edge and stacked without gaps.
+# Each macro column is flush with the north core edge, and each macro below another lies the
+# stacking gap under it.
+set gap [expr {round($stack_gap * $dbu)}]
 foreach inst $macros {
     set box [$inst getBBox]
     if {[$box yMax] == [$core yMax]} continue
     set above 0
     foreach other $macros {
         set other_box [$other getBBox]
-        if {[$other_box yMin] == [$box yMax] && [$other_box xMin] == [$box xMin]} { set above 1 }
+        if {[$other_box yMin] == [$box yMax] + $gap && [$other_box xMin] == [$box xMin]} { set above 1 }
     }
-    if {!$above} { fail "macro [$inst getName] is neither flush with the north edge nor under another macro" }
+    if {!$above} { fail "macro [$inst getName] is neither flush with the north edge nor $stack_gap um under another macro" }
 }
 
 # ROUTING LAYERS
