@@ -5,17 +5,30 @@ KIT_UPDATE := $(KIT_UPDATE_DIR)/banned_cells.txt $(KIT_UPDATE_DIR)/banned_cells.
 ECO_DIR := build/eco
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_START_SPEF ?= $(FLOW_DIR)/final.spef
-ECO_THREADS ?= 3
-ECO_ROUTE_THREADS ?= 2
+# Thread counts are pinned, as for rre, so that a rebuild repeats a recorded run. The repair sessions are
+# mostly serial; the router has the machine to itself, since make signoff builds the levels one after the other.
+ECO_THREADS := 3
+ECO_ROUTE_THREADS := 8
 ECO_SETUP := $(FLOW_SETUP) flow/corners.tcl flow/eco_setup.tcl $(KIT_UPDATE) $(CONSTRAINTS)
 
+# Each stage hangs on a digest of its inputs' content, as the stages of rre do, so that a new checkout
+# over an existing build/ reruns only what changed.
+define eco_digest
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+endef
+
 .PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes eco-banned eco-banned-test \
-	eco-signoff eco-cell-mix eco-check-floorplan eco-scan-shift
+	eco-handoff eco-signoff eco-cell-mix eco-check-floorplan eco-scan-shift
 
 # KIT UPDATE
 kit-update: $(KIT_UPDATE)
 
-$(KIT_UPDATE) &: scripts/kit_update.py
+$(KIT_UPDATE_DIR)/kit.digest: FORCE
+	$(call eco_digest,scripts/kit_update.py)
+
+$(KIT_UPDATE) &: $(KIT_UPDATE_DIR)/kit.digest
 	python3 scripts/kit_update.py --kit $(FLOW_HOME)/platforms/asap7 --out $(KIT_UPDATE_DIR)
 
 kit-update-test:
@@ -24,15 +37,20 @@ kit-update-test:
 # SWAP, TIMING AND REPAIR
 eco: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/start.spef: $(ECO_START) $(ECO_SETUP) flow/eco_extract.tcl
+$(ECO_DIR)/start.digest: $(ECO_START) $(KIT_UPDATE) FORCE
+	$(call eco_digest,$(ECO_START) $(ECO_SETUP) flow/eco_extract.tcl)
+
+$(ECO_DIR)/start.spef: $(ECO_DIR)/start.digest
 	@mkdir -p $(ECO_DIR)/reports
 	ECO_EXTRACT_ODB=$(ECO_START) ECO_EXTRACT_SPEF=$@ \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/start_extract.log flow/eco_extract.tcl > /dev/null
 
 # Setup binds at SS, so eco.tcl repairs everything there. Hold follows at TT and FF, and a last
 # session at SS takes back what their buffers cost and the slew of nets that legalization stretched.
-$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: \
-		$(ECO_START) $(ECO_DIR)/start.spef $(ECO_SETUP) flow/eco.tcl flow/eco_corner.tcl
+$(ECO_DIR)/eco.digest: $(ECO_DIR)/start.spef FORCE
+	$(call eco_digest,$(ECO_START) $(ECO_DIR)/start.spef $(ECO_SETUP) flow/eco.tcl flow/eco_corner.tcl)
+
+$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: $(ECO_DIR)/eco.digest
 	ECO_START=$(ECO_START) openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
 	ECO_STEP=TT ECO_CORNER=TT ECO_REPAIRS=hold ECO_FROM=$(ECO_DIR)/eco_SS.odb ECO_TO=$(ECO_DIR)/eco_TT.odb \
 	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_TT.log flow/eco_corner.tcl > /dev/null
@@ -54,9 +72,17 @@ export ECO_ROUTE_END_ITER
 
 eco-route: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: \
-		$(ECO_DIR)/eco.odb $(ECO_SETUP) flow/eco_route.tcl
-	openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl > /dev/null
+$(ECO_DIR)/route.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "threads $(ECO_ROUTE_THREADS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/route.digest: $(ECO_DIR)/eco.odb $(ECO_DIR)/route.settings FORCE
+	$(call eco_digest,$(ECO_DIR)/eco.odb $(ECO_DIR)/rerouted_nets.txt $(ECO_DIR)/route.settings $(ECO_SETUP) flow/eco_route.tcl)
+
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/route.digest
+	stdbuf -oL openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl \
+	  > $(ECO_DIR)/eco_route.out
 	@grep '^eco_route:' $(ECO_DIR)/eco_route.log
 	@cat $(ECO_DIR)/reports/final.corners.txt
 
@@ -70,7 +96,10 @@ $(ECO_DIR)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt $(KIT_UPDATE)
 	  --lef-files $(ECO_LEFS) --reference-dir $(ECO_DIR)
 
 # The SRAMs have no layout in the kit, so they stay empty cells in the stream, as for rre.
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt
+$(ECO_DIR)/gds.digest: $(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt FORCE
+	$(call eco_digest,$(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt)
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/gds.digest
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=rre -rd in_def=$(ECO_DIR)/final.def \
 	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail $(ECO_DIR)/gds.log; exit 1; }
@@ -107,17 +136,34 @@ eco-banned-test: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 	tests/check_banned_cases.sh $(ECO_DIR)/final.odb
 
 # SIGN-OFF
-# The command's run on rre_eco, then the project's own checks on the ECO database; every one runs even after a failure.
-ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix eco-check-floorplan eco-scan-shift
+# The command's run on rre_eco, then the project's own checks on the ECO database; every one runs even after a
+# failure. The level's pin order is built first, since the run compares it with the committed one of rre.
+ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix eco-check-floorplan eco-scan-shift \
+	eco-handoff
 
 eco-signoff: $(FLOW_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_UPDATE)
-	@mkdir -p $(ECO_DIR)
-	@signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status
-	@status=$$(cat $(ECO_DIR)/signoff.status); \
-	for check in $(ECO_SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory HANDOFF_LEVEL=rre_eco build/handoff/rre_eco/rre_pins.csv
+	@{ signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status; } \
+	  2>&1 | tee $(ECO_DIR)/signoff.out
+	@rm -f $(ECO_DIR)/scripts.failed; touch $(ECO_DIR)/scripts.failed
+	@for check in $(ECO_SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; echo $$check >> $(ECO_DIR)/scripts.failed; }; \
+	done
+	@scripts/verdict.sh rre_eco $(ECO_DIR) "$(ECO_SIGNOFF_SCRIPTS)"
+
+eco-handoff:
+	$(MAKE) --no-print-directory HANDOFF_LEVEL=rre_eco handoff
+
+# BOTH LEVELS
+# Each level is judged even when the other fails; the verdicts come last, one line a level.
+signoff:
+	@rm -f $(addprefix $(FLOW_DIR)/,signoff.status signoff.out scripts.failed) \
+	  $(addprefix $(ECO_DIR)/,signoff.status signoff.out scripts.failed)
+	-@$(MAKE) --no-print-directory signoff-rre
+	-@$(MAKE) --no-print-directory eco-signoff
+	@scripts/verdict.sh rre $(FLOW_DIR) "$(SIGNOFF_SCRIPTS)"; rre=$$?; \
+	scripts/verdict.sh rre_eco $(ECO_DIR) "$(ECO_SIGNOFF_SCRIPTS)"; eco=$$?; \
+	[ $$rre -eq 0 ] && [ $$eco -eq 0 ]
 
 eco-cell-mix: $(ECO_DIR)/final.odb
 	scripts/cell_mix.sh $(ECO_DIR)/final.odb

@@ -10,8 +10,8 @@ HANDOFF_RCX_RULES_rre := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 HANDOFF_ODB_rre_eco := build/eco/final.odb
 HANDOFF_GDS_rre_eco := build/eco/final.gds
-HANDOFF_TECH_LEF_rre_eco := build/eco/kit/asap7_tech_1x_201209.lef
-HANDOFF_RCX_RULES_rre_eco := build/eco/kit/rcx_patterns.rules
+HANDOFF_TECH_LEF_rre_eco := build/kit/asap7_tech_1x_201209.lef
+HANDOFF_RCX_RULES_rre_eco := build/kit/rcx_patterns.rules
 
 HANDOFF_ODB ?= $(HANDOFF_ODB_$(HANDOFF_LEVEL))
 HANDOFF_GDS ?= $(HANDOFF_GDS_$(HANDOFF_LEVEL))
@@ -63,5 +63,5 @@ $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/rre_%.lib: $(HANDOFF_DIR)/rre_%.spef $(HANDOF
 	HANDOFF_CORNER=$* $(OPENROAD) -log $(HANDOFF_DIR)/work/liberty_$*.log flow/handoff_liberty.tcl > /dev/null
 
 # The pin order is compared with its committed copy by the sign-off run, so it is built first.
-signoff: $(HANDOFF_DIR)/rre_pins.csv
+signoff-rre: build/handoff/rre/rre_pins.csv
 SIGNOFF_SCRIPTS += handoff

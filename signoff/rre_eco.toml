@@ -8,6 +8,17 @@ synth = "build/flow/synth.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
+# GENERATED FILES
+# The ECO keeps every pin, so the level's pin order, written by query from the ECO database, must equal the
+# committed one of rre. The changed-instance list is written by the ECO stage.
+[[rebuilt]]
+committed = "doc/rre_pins.csv"
+built = "build/handoff/rre_eco/rre_pins.csv"
+
+[[rebuilt]]
+committed = "eco/changed_instances.tsv"
+built = "build/eco/changed_instances.tsv"
+
 # UPDATED KIT
 # make kit-update builds these from the installed kit. Only the technology LEF differs, by its wire RC.
 [platform]

@@ -10,6 +10,7 @@ case $stage in
         expected=(
             [moved_pin]='port rsp_tdata\[5\] is on the west edge, not east'
             [mirrored_macro]='is MY, not R0'
+            [abutting_macro]='u_data_hi.u_macro is neither flush with the north edge nor 2.16 um under another macro'
             [cell_in_keepout]='lies in the keep-out'
             [wire_on_m8]='signal net cpl_tdata\[0\] uses M8'
             [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
