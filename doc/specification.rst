@@ -521,3 +521,24 @@ and XNOR2, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7
 in copies of the technology LEF and the extraction rules. ``rre_eco`` starts
 from the routed ``rre`` database, swaps the banned cells, repairs timing and
 routes incrementally with no macro, pin or outline change.
+
+The banned list is derived, not typed: the script reads the installed
+Liberty (function, input count, drive strength at TT) and the cell LEFs, and
+prints the list with its count. It stops with an error on a kit that it
+cannot read: a missing layer, rule table or cell.
+
+The installed technology LEF gives its routing layers no resistance or
+capacitance; the kit states wire RC only in the flow's layer table
+(``set_layer_rc`` per layer, per micron) and in the extraction rules. The
+script therefore writes the updated LEF's values from that table: for M1 to
+M7 it adds ``RESISTANCE RPERSQ`` (the table's ohms per micron times the
+layer's default width) and ``CAPACITANCE CPERSQDIST`` (the table's
+capacitance per micron, scaled by the layer's factor, over the default
+width). The script stops if the LEF already carries a value, so that a kit
+that changes this is noticed. The same factors scale the layer table
+itself, which the ECO's repair uses for estimated wires, and the coupling
+and fringe columns of the extraction rules' OVER, UNDER, DIAGUNDER and
+OVERUNDER tables of each layer; resistance columns stay. The blended wire
+RC for unrouted nets takes the larger factor (1.10). Extraction of the
+ECO's database and the sign-off of ``rre_eco`` use the scaled rules; the
+updated LEF is the one that ``rre_eco`` names for its platform.
