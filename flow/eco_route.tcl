@@ -28,9 +28,15 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""}
     set end_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
     puts "eco_route: stopping after $::env(ECO_ROUTE_END_ITER) iterations"
 }
-set start [clock seconds]
-detailed_route -output_drc $eco_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_args
-puts "eco_route: detailed route took [expr {([clock seconds] - $start) / 60}] min"
+# With no net changed, the routed wires stand as they are.
+if {[llength $names]} {
+    set start [clock seconds]
+    detailed_route -output_drc $eco_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_args
+    puts "eco_route: detailed route took [expr {([clock seconds] - $start) / 60}] min"
+} else {
+    file delete $eco_dir/reports/route_drc.rpt
+    puts "eco_route: no net changed, detailed route skipped"
+}
 
 set violations 0
 if {[file exists $eco_dir/reports/route_drc.rpt]} {
@@ -41,6 +47,12 @@ if {[file exists $eco_dir/reports/route_drc.rpt]} {
     close $file
 }
 puts "eco_route: $violations routing violations"
+
+# The repair of rre ends here: its final stage checks antennas, fills and writes the views.
+if {$eco_level eq "rre"} {
+    write_db $eco_dir/fix.odb
+    exit
+}
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check stands in for repair, as for rre.

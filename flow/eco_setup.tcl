@@ -1,14 +1,27 @@
 # ECO LEVEL
-set eco_dir build/eco
-set kit_update_dir build/kit
-set eco_start build/flow/final.odb
-if {[info exists ::env(ECO_START)]} { set eco_start $::env(ECO_START) }
+# The ECO procedures serve two stages: the ECO of rre_eco on the updated kit (the default), and the timing
+# repair of rre on its routed database, on the installed kit (ECO_LEVEL=rre), ahead of its final stage.
+if {[info exists ::env(ECO_LEVEL)] && $::env(ECO_LEVEL) eq "rre"} {
+    set eco_level rre
+    set eco_dir build/flow/fix
+    set eco_start build/flow/route.odb
+    set eco_tech_lef $tech_lef
+    set eco_rules $platform_dir/rcx_patterns.rules
+    set eco_layer_rc $platform_dir/setRC.tcl
+    set banned_cells {}
+} else {
+    set eco_level rre_eco
+    set eco_dir build/eco
+    set kit_update_dir build/kit
+    set eco_start build/flow/final.odb
 
-# UPDATED KIT
-set eco_tech_lef $kit_update_dir/asap7_tech_1x_201209.lef
-set eco_rules $kit_update_dir/rcx_patterns.rules
-set eco_layer_rc $kit_update_dir/setRC.tcl
-source $kit_update_dir/banned_cells.tcl
+    # UPDATED KIT
+    set eco_tech_lef $kit_update_dir/asap7_tech_1x_201209.lef
+    set eco_rules $kit_update_dir/rcx_patterns.rules
+    set eco_layer_rc $kit_update_dir/setRC.tcl
+    source $kit_update_dir/banned_cells.tcl
+}
+if {[info exists ::env(ECO_START)]} { set eco_start $::env(ECO_START) }
 
 # One corner a session, as sign-off times them. With several corners loaded, at_mean_arrival picks one
 # reference register for all of them, which moved input hold paths by up to 11 ps against sign-off's.
