@@ -23,10 +23,13 @@ read_spef $spef
 set ::clock_tree_built 1
 read_eco_constraints $spef $mode
 
+set reports $eco_dir/reports
+if {[info exists ::env(ECO_TIMING_REPORTS)]} { set reports $::env(ECO_TIMING_REPORTS) }
+file mkdir $reports
 set name ${label}_${mode}_$corner
-set file [open $eco_dir/reports/timing_$name.txt w]
+set file [open $reports/timing_$name.txt w]
 eco_slack "$label $mode $corner" $file
 close $file
-report_checks -path_delay max -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $eco_dir/reports/timing_${name}_hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $eco_dir/reports/timing_${name}_electrical.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/timing_${name}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/timing_${name}_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/timing_${name}_electrical.rpt
