@@ -107,7 +107,7 @@ finish_eco_repair $before "slew or capacitance repair at SS"
 start_eco_repair
 set before [instance_states]
 repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
-repair_timing -hold -hold_margin 4 -verbose
+repair_hold
 finish_eco_repair $before "timing repair at SS"
 eco_slack "SS repaired" $slack_file
 close $slack_file

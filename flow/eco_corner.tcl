@@ -33,7 +33,7 @@ if {"setup" in $repairs} {
     repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
 }
 if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin 4 -verbose
+    repair_hold
 }
 finish_eco_repair $before "[join $repairs " and "] repair at $corner"
 

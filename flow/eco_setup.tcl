@@ -111,6 +111,14 @@ proc start_eco_repair {} {
     global_route -start_incremental
 }
 
+# Hold is repaired with the kit's delay cells too, as at the tree and at global route: they are barred
+# with the other thin cells, but one holds about as long as several buffers.
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin 4 -verbose
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
+
 # Master, place and connections of every logic instance, to find what a step changed.
 proc instance_states {} {
     set states [dict create]
