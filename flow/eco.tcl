@@ -88,6 +88,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 close $changes
 close [open $eco_dir/rerouted_nets.txt w]
+close [open $eco_dir/estimated_nets.txt w]
 puts "eco: $banned_count banned instances in $eco_start"
 dict for {name new} $swaps {
     puts "eco:   $name -> $new"
@@ -99,6 +100,32 @@ write_db $eco_dir/swapped.odb
 # Nets that the repair does not touch keep their extracted parasitics.
 start_eco_repair
 remove_fillers
+
+# TIE CELLS
+# Synthesis left single tie cells driving up to 76 pins across the die (the tag table's write mask, reset
+# synchronizers, flops with a constant input): 420 fF on one TIEHIx1 gave a slew of 1.9 ns at SS. Each load
+# gets a tie cell of its own beside it.
+set before [instance_states]
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] || $master in $tie_ports} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 2} {
+            lappend tie_ports $master
+            break
+        }
+    }
+}
+puts "eco: tie cells with more than one load: [llength $tie_ports] masters"
+foreach master $tie_ports {
+    set port [get_lib_pins -of_objects [lindex [get_lib_cells $master] 0] -filter "direction == output"]
+    repair_tie_fanout -separation 1.0 $port
+}
+finish_eco_repair $before "one tie cell for each load"
+eco_slack "SS tie cells" $slack_file
+
+start_eco_repair
 set before [instance_states]
 repair_design
 eco_slack "SS electrical repair" $slack_file

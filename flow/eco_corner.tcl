@@ -14,7 +14,7 @@ set slack_file [open $eco_dir/reports/eco_$step.txt w]
 
 # PARASITICS
 # Nets that the earlier sessions added or changed are estimated, and every other net keeps its extraction.
-write_kept_spef $eco_dir/start.spef $eco_dir/rerouted_nets.txt $eco_dir/kept_$step.spef
+write_kept_spef $eco_dir/start.spef $eco_dir/estimated_nets.txt $eco_dir/kept_$step.spef
 estimate_parasitics -placement
 read_spef $eco_dir/kept_$step.spef
 
@@ -41,7 +41,7 @@ finish_eco_repair $before "[join $repairs " and "] repair at $corner"
 # Legalization can push a new repeater out of a macro column far from where the repair put it, so the
 # nets are estimated again at their final places and the slew repair runs once more.
 if {"design" in $repairs} {
-    write_kept_spef $eco_dir/start.spef $eco_dir/rerouted_nets.txt $eco_dir/kept_$step.spef
+    write_kept_spef $eco_dir/start.spef $eco_dir/estimated_nets.txt $eco_dir/kept_$step.spef
     estimate_parasitics -placement
     read_spef $eco_dir/kept_$step.spef
     eco_slack "$step legalized" $slack_file

@@ -22,6 +22,7 @@ if {[info exists ::env(ECO_LEVEL)] && $::env(ECO_LEVEL) eq "rre"} {
     source $kit_update_dir/banned_cells.tcl
 }
 if {[info exists ::env(ECO_START)]} { set eco_start $::env(ECO_START) }
+if {[info exists ::env(ECO_DIR)]} { set eco_dir $::env(ECO_DIR) }
 
 # One corner a session, as sign-off times them. With several corners loaded, at_mean_arrival picks one
 # reference register for all of them, which moved input hold paths by up to 11 ps against sign-off's.
@@ -155,17 +156,21 @@ proc same_pins {a b} {
     return 1
 }
 
-# Appends each changed instance to the list and each net on it to the nets to reroute. Returns the
+# Appends each changed instance to the list and each net on it to the nets to reroute. A net whose
+# connections changed (an added or removed cell, a pin moved to another net) is also listed among the
+# nets whose extraction no longer holds, which later sessions estimate; a net that only lost a cell to a
+# resized one keeps its extraction, which is closer than an estimate from placement. Returns the
 # instances that were added or changed footprint, which legalization may move.
 proc record_changes {before after reason} {
     global eco_dir
     set changes [open $eco_dir/changed_instances.tsv a]
     set nets [open $eco_dir/rerouted_nets.txt a]
+    set estimated [open $eco_dir/estimated_nets.txt a]
     set movable {}
     dict for {name state} $before {
         if {![dict exists $after $name]} {
             puts $changes [join [list $name [lindex $state 0] removed $reason] \t]
-            foreach {pin net} [lindex $state 3] { puts $nets $net }
+            foreach {pin net} [lindex $state 3] { puts $nets $net; puts $estimated $net }
             continue
         }
         set now [dict get $after $name]
@@ -173,6 +178,17 @@ proc record_changes {before after reason} {
         set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && [same_pins [lindex $state 0] [lindex $now 0]]}]
         if {!$kept} {
             foreach {pin net} [concat [lindex $state 3] [lindex $now 3]] { puts $nets $net }
+        }
+        set old_pins [dict create {*}[lindex $state 3]]
+        set new_pins [dict create {*}[lindex $now 3]]
+        foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+            set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+            set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+            if {$old_net ne $new_net} {
+                foreach net [list $old_net $new_net] {
+                    if {$net ne ""} { puts $estimated $net }
+                }
+            }
         }
         if {[lindex $now 0] ne [lindex $state 0]} {
             puts $changes [join [list $name [lindex $state 0] [lindex $now 0] $reason] \t]
@@ -186,12 +202,13 @@ proc record_changes {before after reason} {
     dict for {name state} $after {
         if {![dict exists $before $name]} {
             puts $changes [join [list $name added [lindex $state 0] $reason] \t]
-            foreach {pin net} [lindex $state 3] { puts $nets $net }
+            foreach {pin net} [lindex $state 3] { puts $nets $net; puts $estimated $net }
             lappend movable $name
         }
     }
     close $changes
     close $nets
+    close $estimated
     return $movable
 }
 

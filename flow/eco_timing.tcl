@@ -15,7 +15,7 @@ load_eco_corner $odb $corner
 # left alone, and the others are estimated.
 if {[info exists ::env(ECO_TIMING_ESTIMATE)] && $::env(ECO_TIMING_ESTIMATE)} {
     set kept $eco_dir/kept_${label}_${mode}_$corner.spef
-    write_kept_spef $spef $eco_dir/rerouted_nets.txt $kept
+    write_kept_spef $spef $eco_dir/estimated_nets.txt $kept
     set spef $kept
     estimate_parasitics -placement
 }
