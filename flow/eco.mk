@@ -34,57 +34,35 @@ $(KIT_UPDATE) &: $(KIT_UPDATE_DIR)/kit.digest
 kit-update-test:
 	tests/kit_update_cases.sh
 
-# SWAP, TIMING AND REPAIR
-eco: $(ECO_DIR)/eco.odb
+# SWAP, TIMING, REPAIR AND ROUTE, IN ROUNDS
+# flow/eco_rounds.sh: each round times and repairs at SS (setup and slew; the first round also swaps the
+# banned cells), then hold at TT and FF, and at SS once more for what their buffers cost, routes the
+# changed nets again, checks antennas, fills and writes the views at the new capacitance. A later round
+# starts from the extraction of the earlier route. ECO_ROUTE_END_ITER caps the router's iterations.
+ECO_ROUNDS := 2
+ECO_ROUTE_END_ITER ?=
+export ECO_ROUTE_END_ITER
+ECO_SCRIPTS := flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_corner.tcl flow/eco_route.tcl
 
-$(ECO_DIR)/start.digest: $(ECO_START) $(KIT_UPDATE) FORCE
-	$(call eco_digest,$(ECO_START) $(ECO_SETUP) flow/eco_extract.tcl)
+eco eco-route: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/start.spef: $(ECO_DIR)/start.digest
-	@mkdir -p $(ECO_DIR)/reports
-	ECO_EXTRACT_ODB=$(ECO_START) ECO_EXTRACT_SPEF=$@ \
-	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/start_extract.log flow/eco_extract.tcl > /dev/null
+$(ECO_DIR)/route.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "threads $(ECO_THREADS) $(ECO_ROUTE_THREADS) rounds $(ECO_ROUNDS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Setup binds at SS, so eco.tcl repairs everything there. Hold follows at TT and FF, and a last
-# session at SS takes back what their buffers cost and the slew of nets that legalization stretched.
-$(ECO_DIR)/eco.digest: $(ECO_DIR)/start.spef FORCE
-	$(call eco_digest,$(ECO_START) $(ECO_DIR)/start.spef $(ECO_SETUP) flow/eco.tcl flow/eco_corner.tcl)
+$(ECO_DIR)/eco.digest: $(ECO_START) $(KIT_UPDATE) $(ECO_DIR)/route.settings FORCE
+	$(call eco_digest,$(ECO_START) $(ECO_DIR)/route.settings $(ECO_SETUP) $(ECO_SCRIPTS))
 
-$(ECO_DIR)/eco.odb $(ECO_DIR)/swapped.odb $(ECO_DIR)/changed_instances.tsv &: $(ECO_DIR)/eco.digest
-	ECO_START=$(ECO_START) openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco.log flow/eco.tcl > /dev/null
-	ECO_STEP=TT ECO_CORNER=TT ECO_REPAIRS=hold ECO_FROM=$(ECO_DIR)/eco_SS.odb ECO_TO=$(ECO_DIR)/eco_TT.odb \
-	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_TT.log flow/eco_corner.tcl > /dev/null
-	ECO_STEP=FF ECO_CORNER=FF ECO_REPAIRS=hold ECO_FROM=$(ECO_DIR)/eco_TT.odb ECO_TO=$(ECO_DIR)/eco_FF.odb \
-	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_FF.log flow/eco_corner.tcl > /dev/null
-	ECO_STEP=SS_last ECO_CORNER=SS ECO_REPAIRS="design setup hold" ECO_FROM=$(ECO_DIR)/eco_FF.odb ECO_TO=$(ECO_DIR)/eco.odb \
-	  openroad -no_init -exit -threads $(ECO_THREADS) -log $(ECO_DIR)/eco_SS_last.log flow/eco_corner.tcl > /dev/null
-	@grep -h '^eco:' $(ECO_DIR)/eco.log
-	@cat $(addprefix $(ECO_DIR)/reports/eco_,$(addsuffix .txt,SS TT FF SS_last))
+$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/changed_instances.tsv &: \
+		$(ECO_DIR)/eco.digest
+	flow/eco_rounds.sh $(ECO_THREADS) $(ECO_ROUTE_THREADS) $(ECO_ROUNDS) > $(ECO_DIR)/eco.out 2>&1 \
+	  || { tail -30 $(ECO_DIR)/eco.out; exit 1; }
+	@grep '^eco:' $(ECO_DIR)/eco.out
 
 # The committed list of changed instances.
 eco-changes: $(ECO_DIR)/changed_instances.tsv
 	cp $< eco/changed_instances.tsv
-
-# DETAILED ROUTE, ANTENNAS, FILL AND VIEWS
-# ECO_ROUTE_END_ITER caps the router's iterations, as ROUTE_END_ITER does for rre.
-ECO_ROUTE_END_ITER ?=
-export ECO_ROUTE_END_ITER
-
-eco-route: $(ECO_DIR)/final.odb
-
-$(ECO_DIR)/route.settings: FORCE
-	@mkdir -p $(@D)
-	@echo "threads $(ECO_ROUTE_THREADS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_DIR)/route.digest: $(ECO_DIR)/eco.odb $(ECO_DIR)/route.settings FORCE
-	$(call eco_digest,$(ECO_DIR)/eco.odb $(ECO_DIR)/rerouted_nets.txt $(ECO_DIR)/route.settings $(ECO_SETUP) flow/eco_route.tcl)
-
-$(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef &: $(ECO_DIR)/route.digest
-	stdbuf -oL openroad -no_init -exit -threads $(ECO_ROUTE_THREADS) -log $(ECO_DIR)/eco_route.log flow/eco_route.tcl \
-	  > $(ECO_DIR)/eco_route.out
-	@grep '^eco_route:' $(ECO_DIR)/eco_route.log
-	@cat $(ECO_DIR)/reports/final.corners.txt
 
 # GDS
 eco-gds: $(ECO_DIR)/final.gds
@@ -106,12 +84,12 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/gds.digest
 
 # TIMING BY MODE AND CORNER
 # The frozen layout at the kit's and at the new capacitance, the swapped one before repair, the repaired
-# one before its detailed route (changed nets estimated), and the ECO's result.
+# one of the first round before its detailed route (changed nets estimated), and the ECO's result.
 define eco_timing_rule
 $(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt: $(2) $(3) $(ECO_SETUP) flow/eco_timing.tcl
 	@mkdir -p $(ECO_DIR)/reports
 	ECO_TIMING_LABEL=$(1) ECO_TIMING_MODE=$(4) ECO_TIMING_CORNER=$(5) ECO_TIMING_ODB=$(2) ECO_TIMING_SPEF=$(3) \
-	  ECO_TIMING_ESTIMATE=$(if $(filter repaired,$(1)),1,0) \
+	  ECO_TIMING_ESTIMATE=$(if $(filter repaired,$(1)),1,0) ECO_DIR=$(ECO_DIR)/round1 ECO_TIMING_REPORTS=$(ECO_DIR)/reports \
 	  openroad -no_init -exit -threads 1 -log $(ECO_DIR)/timing_$(1)_$(4)_$(5).log flow/eco_timing.tcl > /dev/null
 ECO_TIMING += $(ECO_DIR)/reports/timing_$(1)_$(4)_$(5).txt
 endef
@@ -119,9 +97,9 @@ endef
 ECO_TIMING :=
 $(foreach mode,func shift,$(foreach corner,SS TT FF, \
   $(eval $(call eco_timing_rule,frozen_kit,$(ECO_START),$(ECO_START_SPEF),$(mode),$(corner))) \
-  $(eval $(call eco_timing_rule,frozen,$(ECO_START),$(ECO_DIR)/start.spef,$(mode),$(corner))) \
-  $(eval $(call eco_timing_rule,swapped,$(ECO_DIR)/swapped.odb,$(ECO_DIR)/start.spef,$(mode),$(corner))) \
-  $(eval $(call eco_timing_rule,repaired,$(ECO_DIR)/eco.odb,$(ECO_DIR)/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,frozen,$(ECO_START),$(ECO_DIR)/round1/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,swapped,$(ECO_DIR)/round1/swapped.odb,$(ECO_DIR)/round1/start.spef,$(mode),$(corner))) \
+  $(eval $(call eco_timing_rule,repaired,$(ECO_DIR)/round1/eco.odb,$(ECO_DIR)/round1/start.spef,$(mode),$(corner))) \
   $(eval $(call eco_timing_rule,final,$(ECO_DIR)/final.odb,$(ECO_DIR)/final.spef,$(mode),$(corner)))))
 
 # Each session takes about 2 GB and mostly one core; make -j3 runs three at once.
