@@ -125,6 +125,77 @@ foreach master $tie_ports {
 finish_eco_repair $before "one tie cell for each load"
 eco_slack "SS tie cells" $slack_file
 
+# CLOCK GATE SKEW
+# A split clock gate is clocked near the root of its gated subtree, about 250 ps ahead of the registers
+# that launch its enable, and the enable of the staging write gate comes through some 600 ps of logic.
+# Sizing cannot win that back (run backend-8). A gate whose enable misses setup at SS is clocked later by
+# delay buffers ahead of its clock pin, as far as the paths launched by its own registers allow; the
+# hold that this costs at their inputs is repaired at TT and FF.
+set gate_margin_ps 8.0
+set gate_step_ps 18.0
+set gate_buffer BUFx4_ASAP7_75t_L
+
+proc pin_slack_ps {pin side} {
+    set slack [get_property [get_pins $pin] slack_$side]
+    if {$slack eq "" || $slack eq "INF" || $slack > 1e6} { return 1e6 }
+    return [expr {$slack}]
+}
+
+# The registers behind a gate, through the buffers of its gated subtree.
+proc gated_registers {inst} {
+    set registers {}
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+                foreach out [$load getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
+            } else {
+                lappend registers $load
+            }
+        }
+    }
+    return $registers
+}
+
+# The ECO of rre_eco keeps the clock tree of rre, so only the repair of rre moves a gate's clock.
+set before [instance_states]
+set gate_count 0
+set gate_index 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {$eco_level ne "rre" || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set enable_slack [pin_slack_ps $name/ENA max]
+    if {$enable_slack >= $gate_margin_ps} continue
+    set need [expr {$gate_margin_ps - $enable_slack}]
+    set room 1e6
+    foreach register [gated_registers $inst] {
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set room [expr {min($room, [pin_slack_ps [$register getName]/[[$iterm getMTerm] getName] max] - $gate_margin_ps)}]
+            }
+        }
+    }
+    set stages [expr {int(ceil($need / $gate_step_ps))}]
+    while {$stages > 0 && $stages * $gate_step_ps > $room} { incr stages -1 }
+    puts [format "eco: clock gate %s enable slack %.1f ps, launch room %.1f ps, %d delay buffers" $name $enable_slack $room $stages]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr gate_index
+        insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $gate_buffer \
+            -buffer_name gate_skew_$gate_index -net_name gate_skew_net_$gate_index
+    }
+    if {$stages} { incr gate_count }
+}
+finish_eco_repair $before "clock gate enable at SS: gate clocked later"
+puts "eco: $gate_count clock gates clocked later"
+eco_slack "SS clock gates" $slack_file
+
 start_eco_repair
 set before [instance_states]
 repair_design
@@ -133,7 +204,7 @@ finish_eco_repair $before "slew or capacitance repair at SS"
 
 start_eco_repair
 set before [instance_states]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
+repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
 repair_hold
 finish_eco_repair $before "timing repair at SS"
 eco_slack "SS repaired" $slack_file

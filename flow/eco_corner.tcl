@@ -30,7 +30,9 @@ if {"design" in $repairs} {
     repair_design
 }
 if {"setup" in $repairs} {
-    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -max_passes 10 -verbose
+    # Pin swaps are left out: with the swapped nets estimated, a swap looked like 24 ps of gain that the
+    # route did not keep (run backend-8).
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
 }
 if {"hold" in $repairs} {
     repair_hold
