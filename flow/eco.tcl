@@ -165,6 +165,7 @@ proc gated_registers {inst} {
 }
 
 # The ECO of rre_eco keeps the clock tree of rre, so only the repair of rre moves a gate's clock.
+start_eco_repair
 set before [instance_states]
 set gate_count 0
 set gate_index 0
