@@ -361,6 +361,26 @@ that shift without a buffer on every short path. The last report of the
 flow reads the extracted parasitics of each corner and must agree with the
 sign-off figures within a few ps.
 
+The routed database is then timed on its own extraction and repaired
+(``make fix``), one corner a session as sign-off times them: tie cells
+split to one a load, setup and slew at SS, hold at TT and FF, and setup
+once more at SS, with 5 ps of setup and 4 ps of hold margin, by flavor
+swaps, sizing and buffers only, with every other cell locked. The changed
+nets are routed again, and a second round starts from the new extraction.
+In run ``backend-8`` the routed database missed setup by 31 ps at SS and
+hold by 24 ps, and the estimates that a round uses for the nets it changes
+were off by 20 ps on the enable of the staging write gate, so one round is
+not enough.
+
+A split clock gate is clocked near the root of its gated subtree, about
+250 ps ahead of the registers that launch its enable. The staging write
+gate's enable comes through some 600 ps of logic, so four of its split
+copies missed setup at SS by 6 to 25 ps on the routed database. The repair
+clocks such a gate later with one or two BUFx4 (about 18 ps each) ahead of
+its clock pin, as far as the setup slack of the paths that its own
+registers launch allows (74 ps or more for these four); the hold that this
+costs at those registers' inputs is repaired with the rest.
+
 Floorplan
 ---------
 
