@@ -3,7 +3,7 @@ source flow/util.tcl
 source flow/corners.tcl
 
 set ::clock_tree_built 1
-load_corners fix
+load_corners patch
 set_propagated_clock [all_clocks]
 
 # ANTENNAS
