@@ -9,6 +9,9 @@ load_corners $stage
 set_propagated_clock [all_clocks]
 if {$stage eq "cts"} {
     estimate_parasitics -placement
+} elseif {$stage eq "final"} {
+    read_spef -corner slow $build_dir/final.spef
+    read_spef -corner fast $build_dir/final.spef
 } else {
     estimate_parasitics -global_routing
 }
