@@ -171,6 +171,24 @@ OpenROAD (cells and macros).
      - 
      - not routed
      - 
+   * - ``backend-8``
+     - whole sign-off run: SIGNOFF FAIL, 26 passed; gatesim, clocks, sdc failed
+     - +7.4 (sign-off, every corner and mode)
+     - 0.0
+     - +7.0 / +4.2 (sign-off; TT +6.8)
+     - 2,868 / 3,513, and 148 in the routed-database repair and patch
+     - 0
+     - 13,781 router markers after iteration 0, 0 after iteration 4 (29.4 min); drc and lvs pass
+     - 37,164 at global route
+   * - ``eco-2``
+     - ECO first round repaired; route waiting on memory
+     - +5.1 with changed nets estimated (-9.3 at the new capacitance before repair)
+     - 0.0
+     - +9.6 / +4.1, changed nets estimated
+     - 7 added by the ECO
+     - 
+     - not yet routed
+     - 
 
 Records:
 
@@ -182,6 +200,8 @@ Records:
 * ``channels-1``, ``trial-7`` and ``balance-1``: :doc:`2026-12-25-closure-trials`
 * ``backend-7`` and ``layers-1``: :doc:`2026-12-25-backend-7`
 * ``eco-1``: :doc:`2026-12-25-eco-1`
+* ``backend-8``: :doc:`2026-12-26-backend-8`
+* ``eco-2``: :doc:`2026-12-26-eco-2`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

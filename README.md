@@ -8,24 +8,21 @@ releases them in request order as READ response packets with BTH and AETH.
 A poisoned or uncorrectable chunk turns its packet into a NAK or stomps it
 and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
-![Layout of rre, run backend-6, routed one iteration](runs/backend-6-layout.png)
+![Layout of rre, run backend-8](runs/backend-8-layout.png)
 
 The design is **not signed off**. The RTL is frozen (see the
-specification, section Floorplan), and the flow from synthesis to GDS is in
-place. The last whole sign-off run is `backend-6`, whose detailed route was
-stopped after one iteration. The closure run `backend-7` carries the fixes
-found since then (the `rtl` check's cause in synthesis, the tag table grid,
-the SRAM clocks, the tree balancing, delay cells for hold and cell padding):
-it met hold at both corners at global route with 3,525 hold cells in place
-of 8,519, and missed setup there by 22.7 ps. Its detailed route came down
-from 15,982 markers after the first iteration to 9 after the fifth, in 79
-minutes at 8 threads, and was stopped there. Run `layers-1` holds back more
-of M2 and M3 at global route and meets setup and hold there. Its route came
-down to 8 spacing markers on M4 after four iterations (67 minutes), which
-the later iterations did not remove. Each lies where two stacked macros
-abut, at the upper macro's `rd_out[0]` pin, so the next run needs a small
-gap between stacked macros. No routed database has been timed or signed
-off yet.
+specification, section Floorplan). Run `backend-8` is the first whose
+detailed route ended clean (0 violations in 29 minutes at 8 threads, after
+macros stacked in one column were given a 2.16 um gap) and whose routed
+database was repaired on its own extraction (`make fix`, `make patch`) and
+judged whole by the sign-off command. It meets setup and hold at every
+corner and mode (slack, electrical, corners), and passes drc, lvs, rtl,
+equiv, ir, power and the other checks; it fails three: `gatesim` (every
+bench test from one of its three start states, see below), `clocks` (35
+clock pins over the 60 ps slew bar at TT, worst 96.8 ps) and `sdc` (the
+scan ports carry no budget in mode func). Each stands in `signoff/pending`
+with its figure and what is known of its cause. The ECO level `rre_eco`
+has not had a sign-off run.
 
 ## Targets and results
 
@@ -35,21 +32,21 @@ off yet.
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | signoff `function3` (CI rehearsal at `ffbded7`) |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-7` |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-8` (`9b41d64`) |
 | SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
-| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -10.6 ps, TNS -12.9 ps | `backend-7` |
+| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-8` (`9b41d64`) |
 | `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
-| Register clock arrivals, `clk` at global route | within 45 ps of the mean (5% of the period) | -27 / +41 ps at SS, -21 / +35 ps at FF (SRAMs 61 to 105 ps early by design) | `backend-7` |
-| Hold cells, tree and global route | as few as the tree allows | 3,239 and 3,525 in all (`backend-6`: 7,961 and 8,519) | `backend-7` |
-| Setup and hold at global route, SS | sign-off 0 | setup WNS +0.3 ps, hold +11.7 ps (FF +9.3 ps) | `layers-1` |
-| Global route overflow | none | 0 | `layers-1` |
-| Detailed route | no violation, at most about 2 hours | 13,491 markers after the first iteration, 8 (M4 spacing) after the fourth, 67 minutes at 8 threads; later iterations left the 8 | `layers-1` |
-| Setup and hold on extracted parasitics, SS | sign-off 0 | setup WNS -13.6 ps, hold -1.6 ps (FF -8.1 ps), flow's own report | `backend-6` |
+| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | all registers 413.8 to 529.9 ps at SS (mean 471.8), 261.7 to 343.3 ps at FF; the port skew items of the sign-off's `clocks` check pass (SRAMs 52 to 90 ps early at SS by design) | `backend-8` (`d3bbded`) |
+| Hold cells, tree and global route | as few as the tree allows | 2,868 and 3,513 in all, 147 more in the routed-database repair and 1 in the patch (`backend-6`: 7,961 and 8,519) | `backend-8` (`9b41d64`, `977103e`, `d3bbded`) |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS -3.9 ps, hold +10.9 ps (FF +7.9 ps) | `backend-8` (`9b41d64`) |
+| Global route overflow | none | 0 | `backend-8` (`9b41d64`) |
+| Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 29.4 minutes at 8 threads (13,781 markers after the first); the repair's three incremental routes 25 to 28 minutes each, 0 violations | `backend-8` (`9b41d64`) |
+| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +7.6 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`d3bbded`) |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
-| Static IR drop | at most 2.5% | 2.54% | `backend-6` |
-| Power | estimate 91 to 101 mW | 138.4 mW | `backend-6` |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 18 checks passed; rtl, structure, routing, ir, drc, lvs, slack, electrical and sdc failed; clocks open | `backend-6` |
+| Static IR drop | at most 2.5% | passes (sign-off `ir`, 2 of 2) | `backend-8` (`d3bbded`) |
+| Power | estimate 91 to 101 mW | 136.82 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-8` (`d3bbded`) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; gatesim, clocks and sdc failed | `backend-8` (`d3bbded`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -97,47 +94,38 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-Each miss of the last sign-off run (`backend-6`) stands in
-`signoff/pending` with its figure and, where found, its cause and the run
-that carries the fix:
+Each miss of the last sign-off run (`backend-8`) stands in
+`signoff/pending` with its figure and what is known of its cause:
 
-- Detailed routing. No whole route has reached sign-off yet. The route of
-  `backend-7` converged to 9 markers in 79 minutes and was stopped there;
-  `backend-6`, the last sign-off run, routed one iteration only, so its LVS
-  found 898 shorts, DRC about 220 violations, and the router's own check
-  all of its markers.
-- Setup misses by 13.6 ps on extracted parasitics in `backend-6` and by
-  22.7 ps at global route in `backend-7`, on the same cone from
-  `u_ingress.source_tag`. Hold missed by 8 to 13 ps at up to 20 endpoints in
-  `backend-6`; the staging write-data case is removed at its cause by the
-  earlier SRAM clocks.
-- 126 data pins and 16 clock pins were over their slew limits in
-  `backend-6`. The late clock pins and the 11 port registers beyond the port
-  skew bar came from a tree buffer that the balancing delayed whole, fixed in
-  `balance-1` and `backend-7`.
-- Static IR drop was 2.54% at the tag table, against 2.5%; the tag table has
-  its own M5 straps since `backend-7`.
-- The `rtl` check failed in `backend-6` because synthesis folded read address
-  flops into the array read ports and removed flops with a constant D. The
-  synthesis fix passes the check on the resynthesized netlist; no sign-off
-  run has passed it yet.
-- Power is 138.4 mW against the estimate of 91 to 101 mW. The logic is
-  within its estimate; the sign-off counts the macros twice (the planned
-  figure and the kit's placeholder views), see the specification, section
-  Power.
-- The final database of `backend-6` holds 78,294 cells, 1.57 times the
-  planned 50,000 (ceiling 100,000).
+- `gatesim`: on the final netlist every bench test fails from its seed-1
+  start state (the runs from all ones and from seed 2 pass): the host model
+  reports a read that the design issued before the first `rst_n` pulse still
+  unreturned 2,049 cycles later. The same 48 runs passed on the database one
+  delay cell earlier, and `equiv` passes, so the two netlists are equal in
+  function and the added cell changes only the order in which the simulator
+  deals out the flops' random start values. The cause, in the design or in
+  the host model, is not found yet. A simulation-only assertion in the
+  ingress is known to fire before the first reset from some random start
+  states (see the verification notes); the two may be related.
+- `clocks`: 35 clock pins over 60 ps of slew at TT (worst 96.8 ps), all on
+  the last nets behind split clock gates and one in the register file. The
+  gated subtrees' leaf nets need a buffer or a larger driver.
+- `sdc`: the scan ports carry 0 ns of input and output delay in mode func,
+  not a budget against the mean clock arrival. This check failed in
+  `backend-6` too and had no pending row; any change to the constraints
+  reruns the flow from the floorplan.
+- The flow's final stage reports SS hold as -3.1 ps where sign-off reads
+  +7.0 ps, because it loads both corners in one session; `make
+  final-timing` (one session a mode and corner) agrees with sign-off to
+  0.1 ps and is the flow's last report.
+- The routed-database repair's own estimates were off by up to 24 ps on
+  nets it changed (see the run record); its rounds and the hold patch
+  judge only extracted results, at the cost of one incremental route
+  (25 to 28 minutes) each.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
-- From a random start state, a simulation-only assertion in the ingress can
-  fire before the first reset; the random-start runs use seeds that avoid
-  it (see the verification notes).
-- The floorplan check of the final database and its routed negative cases
-  (`check-floorplan-final-test`) passed when run by themselves on the
-  database of `backend-6`, and have not yet run inside `make signoff`.
-- The ECO level `rre_eco` (run `eco-1`, on the database of `backend-6`):
-  36 banned cells derived, 20 banned instances swapped, the new
-  capacitance costs 20.9 ps of setup at SS, and repair wins it back with
-  changed nets estimated. Its detailed route ran out of memory at 2 threads,
-  so the ECO has no routed database, GDS or sign-off run yet, and
-  `make signoff` does not yet build it. Release 1.0 is not named.
+- The ECO level `rre_eco`: run `eco-2` swapped the 10 banned instances of
+  the `backend-8` database and repaired at the new capacitance in its first
+  round (changed nets estimated); its route and sign-off had not run when
+  this was written, since the router and a sign-off run do not fit in
+  memory together. Release 1.0 is not named.
