@@ -43,10 +43,9 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = [
-    "_081673_",                           # INVx1 to INVx2 for slew at SS, 0.054 um wider
-    "u_release.corrected[197]_reg",       # SDFHx1 to SDFHx2 for slew at SS, 0.054 um wider
+    "place11116",                         # BUFx6f to BUFx12f for setup at SS, wider; legalization moved it to free sites nearby
 ]
-reason = "the slew repair at SS widened these two cells, and legalization moved each to free sites nearby with every other start cell locked; no macro or other start cell moved"
+reason = "the setup repair at SS widened this buffer, and legalization moved it to free sites nearby with every other start cell locked; no macro or other start cell moved (run eco-2)"
 
 # MODES
 [[mode]]
