@@ -294,3 +294,39 @@ ingress look and write gates, the staging check pairs, the release's
 corrected words) and one in ``u_regs``; ``backend-6`` had 16 over, worst
 110 ps. The scan ports' missing budget in mode func failed ``sdc`` in
 ``backend-6`` as well, without a pending row.
+
+The project's own scripts ran after the command in the same
+``make signoff-rre`` and all passed (``own scripts: 9 of 9 passed``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Script
+     - Result
+     - Figures
+   * - ``scan-shift``, ``scan-shift-test``
+     - PASS
+     - 16 chains of the final netlist, 256 bits each, 0 wrong; a cut link in
+       chain 5 is rejected
+   * - ``four-state-sim``
+     - PASS
+     - no unknown output
+   * - ``cell-mix``
+     - PASS
+     - 73,749 cells in the final database (1.47 times the planned 50,000),
+       SLVT 4.3%
+   * - ``check-floorplan-final``, ``check-floorplan-final-test``
+     - PASS
+     - the final database accepted; a wire on M8 and a wire in the keep-out
+       rejected
+   * - ``latency-bound``, ``latency-bound-test``
+     - PASS
+     - 7 cycles at most from a staging read to the port; a copy with one
+       more stage (8) and a limit of 6 rejected
+   * - ``handoff``
+     - PASS
+     - GDS, LEF abstract, netlist, pin order (1,442 pins, equal to the
+       committed one), SPEF, SDC per mode and Liberty per corner, one
+       session each; ``clk`` latency 338.1 to 500.9 ps at SS, 261.5 to
+       395.2 ps at TT, 215.4 to 333.1 ps at FF
