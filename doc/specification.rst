@@ -381,6 +381,15 @@ its clock pin, as far as the setup slack of the paths that its own
 registers launch allows (74 ps or more for these four); the hold that this
 costs at those registers' inputs is repaired with the rest.
 
+``repair_timing -hold`` can report an endpoint as mended by cells that it
+puts on other nets: in ``backend-8`` one endpoint kept -1.6 ps at FF
+through the repair's second round. The hold patch (``make patch``) then puts
+a delay cell right ahead of each endpoint that still misses hold, with the
+repair's margin, on the repaired route's own extraction, and routes the
+changed nets again. The flow's last timing report is ``make final-timing``,
+one session a mode and corner on the final database and its extraction; in
+``backend-8`` it agreed with the sign-off figures to 0.1 ps at every corner.
+
 Floorplan
 ---------
 
