@@ -48,8 +48,11 @@ swaps cost 2 ps of TNS more. The round changed 36 instances (10 swaps,
 legalization) and 46 nets to route again.
 
 Its incremental detailed route waited for the sign-off run of
-``backend-8``, since both do not fit in the machine's 48 GB together; the
-outcome of the route, the second round and the sign-off of ``rre_eco`` are
-not recorded here. The ``[frozen]`` exceptions in ``signoff/rre_eco.toml``
-still name the two cells that ``eco-1`` moved, and must be renewed from
-this ECO's changed-instance list before its sign-off run.
+``backend-8`` (the two do not fit in the machine's 48 GB together), then
+routed the 46 changed nets clean in 32 minutes at 8 threads, with its
+antenna check, fill, views and extraction at the new capacitance. The
+second round was stopped while extracting, for time, so this ECO is the
+first round alone; ``make eco`` at this commit would run the second round
+too. ``[frozen]`` in ``signoff/rre_eco.toml`` now excepts the one start
+cell that moved (``place11116``, a buffer widened for setup at SS and moved
+by legalization), and ``eco/changed_instances.tsv`` is this round's list.
