@@ -56,3 +56,61 @@ first round alone; ``make eco`` at this commit would run the second round
 too. ``[frozen]`` in ``signoff/rre_eco.toml`` now excepts the one start
 cell that moved (``place11116``, a buffer widened for setup at SS and moved
 by legalization), and ``eco/changed_instances.tsv`` is this round's list.
+
+Sign-off
+--------
+
+``make eco-gds`` and ``make eco-signoff SIGNOFF_ARGS=--record`` at
+``1a100ac`` judged the ECO's final database:
+
+::
+
+   SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: clocks, sdc; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Check
+     - Result
+     - Figures
+   * - frozen
+     - PASS
+     - 8 of 8; placement allows the 1 excepted change
+   * - rebuilt
+     - PASS
+     - 2 of 2: the pin order equals ``rre``'s, the changed-instance list
+       equals the committed one
+   * - slack, electrical, corners
+     - PASS
+     - 39 of 39, 13 of 13, 14 of 14; setup +2.0 ps, hold +4.1 ps
+   * - gatesim
+     - PASS
+     - 24 of 24
+   * - drc, lvs, routing
+     - PASS
+     - 3 of 3, 7 of 7, 7 of 7
+   * - rtl, equiv, bench, coverage, mutants, structure, design, crossings,
+       placement, macros, parasitics, grid, ir, power, exceptions,
+       constrained, goals, lock, size
+     - PASS
+     - power 137.42 mW
+   * - clocks
+     - FAIL
+     - 14 of 16: 35 clock pins over 60 ps at TT, worst 101.1 ps at
+       ``u_ingress.look_live_reg/CLK``
+   * - sdc
+     - FAIL
+     - 21 of 23: the scan ports carry 0 ns of input and output delay in mode
+       func
+
+``runs/signoff.csv`` holds the 15 figures of this run beside those of
+``backend-8``. The sign-off command took 48 minutes.
+
+At the new capacitance the ECO meets setup and hold at every corner and
+mode (``slack`` 39 of 39). ``gatesim`` passes all 24 items here, where the
+final netlist of ``backend-8`` failed the 12 runs from its seed-1 start
+state: the two netlists differ by the ECO's cells, which again changes the
+order of the simulator's random start values. The clock slew misses are
+those of ``rre`` (the ECO keeps the clock tree), a little worse at the new
+capacitance (101.1 ps against 96.8).

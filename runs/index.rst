@@ -181,13 +181,13 @@ OpenROAD (cells and macros).
      - 13,781 router markers after iteration 0, 0 after iteration 4 (29.4 min); drc and lvs pass
      - 37,164 at global route
    * - ``eco-2``
-     - ECO first round repaired; route waiting on memory
-     - +5.1 with changed nets estimated (-9.3 at the new capacitance before repair)
+     - whole sign-off run of ``rre_eco``: SIGNOFF FAIL, 28 passed; clocks, sdc failed
+     - +2.0 (sign-off; -9.3 at the new capacitance before repair)
      - 0.0
-     - +9.6 / +4.1, changed nets estimated
+     - +4.1 (sign-off)
      - 7 added by the ECO
-     - 
-     - not yet routed
+     - 0
+     - 0 after the incremental route (32 min); drc and lvs pass
      - 
 
 Records:

@@ -22,7 +22,8 @@ bench test from one of its three start states, see below), `clocks` (35
 clock pins over the 60 ps slew bar at TT, worst 96.8 ps) and `sdc` (the
 scan ports carry no budget in mode func). Each stands in `signoff/pending`
 with its figure and what is known of its cause. The ECO level `rre_eco`
-has not had a sign-off run.
+(run `eco-2`) fails the same `clocks` and `sdc` items and passes
+`gatesim`.
 
 ## Targets and results
 
@@ -125,8 +126,12 @@ Each miss of the last sign-off run (`backend-8`) stands in
   (25 to 28 minutes) each.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
-- The ECO level `rre_eco`: run `eco-2` swapped the 10 banned instances of
-  the `backend-8` database and repaired at the new capacitance in its first
-  round (changed nets estimated); its route and sign-off had not run when
-  this was written, since the router and a sign-off run do not fit in
-  memory together. Release 1.0 is not named.
+- The ECO level `rre_eco` (run `eco-2`, on the final database of
+  `backend-8`): 10 banned instances swapped in place for their LVT twins,
+  the new capacitance's 16.7 ps of setup at SS won back, 46 nets routed
+  again clean in 32 minutes, and its first sign-off run: SIGNOFF FAIL, 28 checks passed, clocks and sdc failed (setup +2.0 ps and hold +4.1 ps at the new capacitance, power 137.42 mW).
+  Like `rre` it fails `clocks` (worst 101.1 ps at TT) and `sdc`, and it
+  passes `gatesim`, `slack`, `frozen` (pins, pin order, outline and
+  placement kept, one widened buffer excepted) and `rebuilt` (pin order
+  equal to `rre`'s, changed-instance list). Only the first of the ECO's
+  two rounds ran. Release 1.0 is not named.
