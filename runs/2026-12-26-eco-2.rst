@@ -114,3 +114,29 @@ state: the two netlists differ by the ECO's cells, which again changes the
 order of the simulator's random start values. The clock slew misses are
 those of ``rre`` (the ECO keeps the clock tree), a little worse at the new
 capacitance (101.1 ps against 96.8).
+
+The level's own scripts ran after the command in the same
+``make eco-signoff``. Those that had ended when this record was written:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Script
+     - Result
+     - Figures
+   * - ``kit-update-test``
+     - PASS
+     - the clean kit gives 36 banned cells; a missing LEF cell, extraction
+       rule table, layer RC, Liberty cell and routing layer are each
+       rejected
+   * - ``eco-banned``, ``eco-banned-test``
+     - PASS
+     - none of the ECO database's instances is a banned cell; a planted
+       ``AOI211x1_ASAP7_75t_SL`` is rejected
+   * - ``eco-cell-mix``
+     - PASS
+     - 73,761 cells (1.48 times the planned 50,000), SLVT 4.3%
+
+``eco-check-floorplan``, ``eco-scan-shift`` and the level's hand-off views
+(``eco-handoff``) were still running.
