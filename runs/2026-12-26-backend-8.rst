@@ -194,7 +194,7 @@ skew bar (the sign-off's port skew items pass).
 Sign-off
 --------
 
-The sign-off command ran on the final database at ``d3bbded``
+The sign-off command ran on the final database at ``4cf350e``
 (``make signoff-rre SIGNOFF_ARGS=--record``). The worst paths of its timing
 check, per mode and corner:
 

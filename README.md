@@ -38,16 +38,16 @@ with its figure and what is known of its cause. The ECO level `rre_eco`
 | Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-8` (`9b41d64`) |
 | `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
-| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | all registers 413.8 to 529.9 ps at SS (mean 471.8), 261.7 to 343.3 ps at FF; the port skew items of the sign-off's `clocks` check pass (SRAMs 52 to 90 ps early at SS by design) | `backend-8` (`d3bbded`) |
+| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | all registers 413.8 to 529.9 ps at SS (mean 471.8), 261.7 to 343.3 ps at FF; the port skew items of the sign-off's `clocks` check pass (SRAMs 52 to 90 ps early at SS by design) | `backend-8` (`4cf350e`) |
 | Hold cells, tree and global route | as few as the tree allows | 2,868 and 3,513 in all, 147 more in the routed-database repair and 1 in the patch (`backend-6`: 7,961 and 8,519) | `backend-8` (`9b41d64`, `977103e`, `d3bbded`) |
 | Setup and hold at global route, SS | sign-off 0 | setup WNS -3.9 ps, hold +10.9 ps (FF +7.9 ps) | `backend-8` (`9b41d64`) |
 | Global route overflow | none | 0 | `backend-8` (`9b41d64`) |
 | Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 29.4 minutes at 8 threads (13,781 markers after the first); the repair's three incremental routes 25 to 28 minutes each, 0 violations | `backend-8` (`9b41d64`) |
-| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +7.6 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`d3bbded`) |
+| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +7.6 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`4cf350e`) |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
-| Static IR drop | at most 2.5% | passes (sign-off `ir`, 2 of 2) | `backend-8` (`d3bbded`) |
-| Power | estimate 91 to 101 mW | 136.82 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-8` (`d3bbded`) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; gatesim, clocks and sdc failed | `backend-8` (`d3bbded`) |
+| Static IR drop | at most 2.5% | passes (sign-off `ir`, 2 of 2) | `backend-8` (`4cf350e`) |
+| Power | estimate 91 to 101 mW | 136.82 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-8` (`4cf350e`) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; gatesim, clocks and sdc failed | `backend-8` (`4cf350e`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
