@@ -5,11 +5,13 @@ Backend-8: the stacking gap, the routed-database repair and the first whole sign
 routed database was timed, repaired and judged whole. It was built from an
 empty build folder at the pinned 8 threads (3 for the repair sessions):
 synthesis to detailed route at ``9b41d64``; the routed-database repair
-(``make fix``) at ``977103e``; the hold patch (``make patch``), the final
-stage, GDS and the sign-off run at ``d3bbded``. No input of a stage changed
-between those commits except the stage's own scripts, and every stage hangs
-on the content of its inputs, so ``make signoff`` at the last of them
-rebuilds the same databases. Against ``layers-1`` it carries:
+(``make fix``) at ``977103e``; the hold patch (``make patch``) at
+``d3bbded``; the final stage, GDS and the sign-off run at ``4cf350e``,
+which adds only the final clock report. No input of a stage changed between
+those commits except the stage's own scripts, and every stage hangs on the
+content of its inputs, so ``make signoff`` at the last of them rebuilds the
+same databases (the stages up to the patch were not rebuilt from a clean
+checkout at that commit in one piece). Against ``layers-1`` it carries:
 
 * macros stacked in one column 2.16 um apart (45 M4 pitches, 8 rows), in
   place of abutting;

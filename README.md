@@ -43,7 +43,7 @@ with its figure and what is known of its cause. The ECO level `rre_eco`
 | Setup and hold at global route, SS | sign-off 0 | setup WNS -3.9 ps, hold +10.9 ps (FF +7.9 ps) | `backend-8` (`9b41d64`) |
 | Global route overflow | none | 0 | `backend-8` (`9b41d64`) |
 | Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 29.4 minutes at 8 threads (13,781 markers after the first); the repair's three incremental routes 25 to 28 minutes each, 0 violations | `backend-8` (`9b41d64`) |
-| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +7.6 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`4cf350e`) |
+| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +6.8 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`4cf350e`) |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | passes (sign-off `ir`, 2 of 2) | `backend-8` (`4cf350e`) |
 | Power | estimate 91 to 101 mW | 136.82 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-8` (`4cf350e`) |
