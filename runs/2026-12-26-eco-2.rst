@@ -138,5 +138,12 @@ The level's own scripts ran after the command in the same
      - PASS
      - 73,761 cells (1.48 times the planned 50,000), SLVT 4.3%
 
-``eco-check-floorplan``, ``eco-scan-shift`` and the level's hand-off views
-(``eco-handoff``) were still running.
+   * - ``eco-check-floorplan``
+     - PASS
+     - the ECO database keeps the floorplan's pins, macros, keep-out and
+       routing layers
+   * - ``eco-scan-shift``
+     - PASS
+     - 16 chains of the ECO netlist, 256 bits each, 0 wrong
+
+The level's hand-off views (``eco-handoff``) were still being written.
