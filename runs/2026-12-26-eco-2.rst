@@ -146,4 +146,10 @@ The level's own scripts ran after the command in the same
      - PASS
      - 16 chains of the ECO netlist, 256 bits each, 0 wrong
 
-The level's hand-off views (``eco-handoff``) were still being written.
+   * - ``eco-handoff``
+     - PASS
+     - GDS, LEF abstract, netlist, pin order, SPEF at the new capacitance,
+       SDC per mode and Liberty per corner of ``rre_eco``, one session each
+
+The level's line: ``rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28
+passed; failed: clocks, sdc; ...; own scripts: 7 of 7 passed``.
