@@ -151,5 +151,11 @@ The level's own scripts ran after the command in the same
      - GDS, LEF abstract, netlist, pin order, SPEF at the new capacitance,
        SDC per mode and Liberty per corner of ``rre_eco``, one session each
 
+A weakness seen after the run and not yet looked into: the level's SPEF
+files have the same size as those of ``rre`` (126,203,302 bytes) and its
+Liberty views give the same clock latencies to 0.1 ps, where the ECO's own
+extraction at the new capacitance differs, so the hand-off views of
+``rre_eco`` may have been extracted with the installed rules.
+
 The level's line: ``rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28
 passed; failed: clocks, sdc; ...; own scripts: 7 of 7 passed``.
