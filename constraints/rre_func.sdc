@@ -53,15 +53,18 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # SCAN DATA
 # Chain 0 holds the reg_clk flops and chains 1 to 15 the clk flops, so each chain's ports follow its clock.
+# scan_en is held low here, so scan_in reaches no register; scan_out still carries its chain's last flop. Each
+# port gets the budget of the functional ports on its clock, so that a neighbor reading scan_out in this mode
+# has a figure to plan against.
 set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core -max 0 $core_scan_in
+set_input_delay {*}$core -max 410 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 410 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$register -max 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[0]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$register -max 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[0]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[0]}]
 
 source constraints/rre_crossings.sdc

@@ -292,8 +292,9 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF
      - In and out.
    * - ``scan_in``, ``scan_out``
      - ``clk`` (chain 0 ``reg_clk``)
-     - 0 in ``func``, 3.0 ns in ``shift``
-     - The ``func`` entry only keeps the chain ends constrained.
+     - 410 ps (chain 0 2.0 ns) in ``func``, 3.0 ns in ``shift``
+     - In ``func``, ``scan_in`` reaches no register (``scan_en`` low) and
+       ``scan_out`` carries its chain's last flop.
 
 * The minimum delay is 0 ps in both directions. The block assumes that a
   neighbor's data changes no earlier than the block's mean clock arrival,

@@ -13,21 +13,32 @@ set block [ord::get_db_block]
 # registers and its enable loses that time. Each gate is split by location into copies that drive at most
 # 32 registers, each placed among its own, so that a gate is clocked little ahead of its registers and the
 # gated subtrees stay shallow enough to balance against the free ones.
+#
+# A copy's registers must also lie close together. Split by count alone, one copy of the ingress look gate
+# drove registers 100 um apart, and its last tree net reached 97 ps of slew at TT on the routed layout against
+# the 60 ps limit; over every leaf net of that layout, those longer than about 60 um from their driver were the
+# ones over 55 ps. A group is therefore split again while it spans more than gate_span_max_um in x or y.
 set gate_sinks_max 32
+set gate_span_max_um 40.0
 set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
 
-proc split_by_location {sinks limit} {
-    if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc split_by_location {sinks limit {span_max_um inf}} {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    if {[llength $sinks] <= $limit && ([llength $sinks] < 2 || max($x_span, $y_span) <= $span_max_um * $dbu)} {
+        return [list $sinks]
+    }
     set axis 2
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+    if {$x_span >= $y_span} {
         set axis 1
     }
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_location [lrange $sorted $half end] $limit]]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span_max_um] \
+        [split_by_location [lrange $sorted $half end] $limit $span_max_um]]
 }
 
 set gates_before 0
@@ -45,7 +56,7 @@ foreach gate [$block getInsts] {
     }
     $gate swapMaster $gate_master
     set index 0
-    foreach group [split_by_location $sinks $gate_sinks_max] {
+    foreach group [split_by_location $sinks $gate_sinks_max $gate_span_max_um] {
         if {$index == 0} {
             set copy $gate
         } else {
@@ -119,6 +130,7 @@ report_corners cts_tree
 set balance_master BUFx4_ASAP7_75t_L
 set balance_step_ps 20.0
 set balance_window_ps 25.0
+set balance_span_max_um 30.0
 set balance_count 0
 
 proc leaf_driver {iterm} {
@@ -151,13 +163,12 @@ proc delay_registers {driver stages} {
         if {[$iterm isOutputSignal]} { set output $iterm }
     }
     set registers {}
-    set register_iterm NULL
     set others 0
     foreach load [[$output getNet] getITerms] {
         if {$load eq $output} continue
         if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
-            lappend registers [get_pins [[$load getInst] getName]/CLK]
-            set register_iterm $load
+            lassign [$load getAvgXY] found x y
+            lappend registers [list $load $x $y]
         } else {
             incr others
         }
@@ -166,11 +177,20 @@ proc delay_registers {driver stages} {
         delay_clock_pin $driver $stages
         return
     }
-    incr balance_count
-    insert_buffer -load_pins $registers -buffer_cell $balance_master \
-        -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
-    if {$stages > 1} {
-        delay_clock_pin [leaf_driver $register_iterm] [expr {$stages - 1}]
+    # One buffer for each group of nearby registers: a BUFx4 that fed registers 85 um apart gave 80 ps
+    # of clock slew at TT on the routed layout.
+    global balance_span_max_um
+    foreach group [split_by_location $registers 1000000 $balance_span_max_um] {
+        incr balance_count
+        set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
+        insert_buffer -load_pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/CLK }] \
+            -location [list $x $y] -buffer_cell $balance_master -buffer_name clkbal_$balance_count \
+            -net_name clkbal_net_$balance_count
+        if {$stages > 1} {
+            delay_clock_pin [leaf_driver [lindex $group 0 0]] [expr {$stages - 1}]
+        }
     }
 }
 

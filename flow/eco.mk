@@ -51,7 +51,7 @@ $(ECO_DIR)/route.settings: FORCE
 	@echo "threads $(ECO_THREADS) $(ECO_ROUTE_THREADS) rounds $(ECO_ROUNDS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.new; \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(ECO_DIR)/eco.digest: $(ECO_START) $(KIT_UPDATE) $(ECO_DIR)/route.settings FORCE
+$(ECO_DIR)/eco.digest: $(ECO_START) $(KIT_UPDATE) $(ECO_DIR)/route.settings $(FLOW_SETTINGS) FORCE
 	$(call eco_digest,$(ECO_START) $(ECO_DIR)/route.settings $(ECO_SETUP) $(ECO_SCRIPTS))
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_DIR)/changed_instances.tsv &: \

@@ -41,6 +41,51 @@ foreach clock {clk reg_clk} {
         puts $file $line
     }
 }
+
+# LEAF SPAN
+# The Manhattan distance from the driver of each last clock net to its farthest register or SRAM clock pin.
+# On the routed layout of backend-8, every net whose farthest sink lay more than about 60 um from its driver
+# exceeded 55 ps of clock pin slew at TT (limit 60 ps), and none nearer did; the tree aims at 45 um.
+set span_limit_um 45.0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set spans {}
+set seen [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {!([$master isBlock] ? $pin in {clk rclk wclk} : ($pin eq "CLK" && [string match SDFH* [$master getName]]))} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set driver NULL
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver $load }
+        }
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x0 y0
+        set far 0.0
+        set count 0
+        foreach load [$net getITerms] {
+            if {$load eq $driver} continue
+            incr count
+            lassign [$load getAvgXY] found x y
+            set far [expr {max($far, (abs($x - $x0) + abs($y - $y0)) / double($dbu))}]
+        }
+        lappend spans [list [$net getName] [[[$driver getInst] getMaster] getName] $count $far]
+    }
+}
+set spans [lsort -real -decreasing -index 3 $spans]
+set over 0
+foreach entry $spans { if {[lindex $entry 3] > $span_limit_um} { incr over } }
+set line [format "leaf span: %d nets drive clock sinks, %d reach farther than %.0f um, farthest %.1f um" \
+    [llength $spans] $over $span_limit_um [lindex $spans 0 3]]
+puts $line
+puts $file $line
+foreach entry [lrange $spans 0 9] {
+    lassign $entry name master count far
+    puts $file [format "  %6.1f um  %3d sinks  %-22s %s" $far $count $master $name]
+}
 close $file
 report_clock_skew -setup -digits 1 >> $build_dir/reports/clock_$stage.txt
 report_clock_skew -hold -digits 1 >> $build_dir/reports/clock_$stage.txt

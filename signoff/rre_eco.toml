@@ -106,10 +106,17 @@ from = ["u_regs.response_read_data[*]_reg"]
 reason = "read data held in clk flops while the response toggle crosses, taken into reg_rdata on the synchronized toggle"
 
 # SCAN PORTS IN FUNCTIONAL MODE
-# scan_en is held low in func, so the scan ports carry nothing there. The func SDC times them at the mean
-# clock arrival with no outside delay, which keeps the chain ends constrained without claiming a budget.
+# scan_en is held low in func, so scan_in reaches no register there, while scan_out carries its chain's last
+# flop. Each port has the budget of the functional ports on its clock: chain 0 on reg_clk (the first entry,
+# whose patterns match only index 0), chains 1 to 15 on clk.
+[[timing.port]]
+name = ["scan_in?0?", "scan_out?0?"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.41]
+output_ns = [0.0, 0.41]
