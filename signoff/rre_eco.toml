@@ -108,9 +108,9 @@ reason = "read data held in clk flops while the response toggle crosses, taken i
 # SCAN PORTS IN FUNCTIONAL MODE
 # scan_en is held low in func, so scan_in reaches no register there, while scan_out carries its chain's last
 # flop. Each port has the budget of the functional ports on its clock: chain 0 on reg_clk (the first entry,
-# whose patterns match only index 0), chains 1 to 15 on clk.
+# which binds ahead of the second), chains 1 to 15 on clk.
 [[timing.port]]
-name = ["scan_in?0?", "scan_out?0?"]
+name = ["scan_in[0]", "scan_out[0]"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

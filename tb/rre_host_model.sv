@@ -54,6 +54,7 @@ module rre_host_model (
   longint cycle = 0;
   longint lines_sent = 0;
   int excess_sent = 0;
+  int dropped_reads = 0;                 // reads of no line or more than 8, answered with nothing
   int burst_left = 0;
   longint last_due = 0;
   bit burst_on = 1;
@@ -122,7 +123,13 @@ module rre_host_model (
   // HOST READS
   always @(posedge clk) begin
     cycle++;
-    if (hrd_valid && hrd_ready && rst_n) begin
+    // A read of no line or of more than 8 comes only from the fill before the first rst_n pulse: the
+    // reference model compares every later read's line count with the one it predicts. The host answers
+    // such a read with no line. Queued, a read of no line would never see its last line sent, and the
+    // host would send lines of it without end (seen in gate-level runs from the seed-1 fill).
+    if (hrd_valid && hrd_ready && rst_n && (hrd_beats == 0 || hrd_beats > 8)) begin
+      dropped_reads++;
+    end else if (hrd_valid && hrd_ready && rst_n) begin
       host_read_t read;
       int position;
       read.tag = hrd_tag;
