@@ -308,12 +308,28 @@ The ``clk`` tree is built from ``BUFx12`` buffers with the clock wires timed
 on M5, and then balanced in our own steps:
 
 * Each clock gate is split by location into copies that drive at most 32
-  registers, so that a gate sits among its registers.
+  registers spanning at most 40 um in x and in y, so that a gate sits among
+  its registers.
 * The gated subtrees are delayed as a whole, and single leaves are then
   delayed in 20 ps steps until each leaf's mean arrival at SS is within
   25 ps of the 97th percentile of the leaves. A tree buffer that drives
   registers and other tree buffers together is delayed for its registers
-  only, since delaying it whole makes the leaves below it late.
+  only, since delaying it whole makes the leaves below it late; its
+  registers are grouped by location within 30 um, with one ``BUFx4`` placed
+  among each group.
+
+Clock pin slew follows the length of the last tree net. On the routed
+database of run ``backend-8``, extracted at TT, every last net whose
+farthest register lay more than about 60 um from its driver had a pin over
+55 ps, and 35 pins exceeded the 60 ps limit (worst 96.8 ps, 100 um from its
+driver), on copies of split gates whose registers were split by count alone
+into strips across the block, and on balance buffers that fed registers up
+to 85 um apart. The tree therefore keeps every last net within 45 um of its
+driver; ``scripts/clock_report.tcl`` lists the nets beyond that at the tree
+stage and on the final database. A trial tree on ``backend-8``'s scan
+database with the span limits had 1 of 1,527 last nets beyond 45 um
+(61.8 um, a net that read 39.8 ps at TT in ``backend-8``), against 28
+beyond it in ``backend-8``'s final database.
 * The SRAM clock pins are left out of the build and then fed, each by a
   ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
   ahead of the mean register at SS. An SRAM needs 50 ps of input hold at every
