@@ -189,6 +189,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 after the incremental route (32 min); drc and lvs pass
      - 
+   * - ``backend-9``
+     - whole sign-off run: SIGNOFF PASS, 29 passed
+     - +4.4 (sign-off, every corner and mode)
+     - 0.0
+     - +5.4 / +4.1 (sign-off; TT +8.3)
+     - 2,878 / 3,200, and 83 in the routed-database repair
+     - 0
+     - 13,966 router markers after iteration 0, 0 after iteration 4 (40 min); drc and lvs pass
+     - 37,146 at global route
 
 Records:
 
@@ -202,6 +211,7 @@ Records:
 * ``eco-1``: :doc:`2026-12-25-eco-1`
 * ``backend-8``: :doc:`2026-12-26-backend-8`
 * ``eco-2``: :doc:`2026-12-26-eco-2`
+* ``backend-9``: :doc:`2026-12-26-backend-9`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
@@ -239,3 +249,4 @@ lock,design,bench,coverage,mutants``):
      - 422.5 Gb/s
      - 65 cycles
      - 5
+* ``backend-9``: :doc:`2026-12-26-backend-9`

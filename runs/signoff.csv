@@ -1,19 +1,19 @@
 name,figure,value
 rre,bench_packet_cycles,65
 rre,bench_throughput_gbps,422.5
-rre,cell_area_um2,10820
+rre,cell_area_um2,10795.3
 rre,core_area_um2,66960.7
 rre,die_area_um2,69293.5
 rre,excepted_endpoints,348
 rre,exceptions,13
-rre,hold_slack_ns,0.00416
+rre,hold_slack_ns,0.004131
 rre,max_delays_ns,0.9
 rre,period_ns,0.909
-rre,power_mw,136.823
-rre,setup_slack_ns,0.00737
+rre,power_mw,136.711
+rre,setup_slack_ns,0.004388
 rre,synth_cells,61866
-rre,timed_endpoints,58739
-rre,wire_length_um,781872
+rre,timed_endpoints,58871
+rre,wire_length_um,779639
 rre_eco,bench_packet_cycles,65
 rre_eco,bench_throughput_gbps,422.5
 rre_eco,cell_area_um2,10821.2

@@ -8,22 +8,18 @@ releases them in request order as READ response packets with BTH and AETH.
 A poisoned or uncorrectable chunk turns its packet into a NAK or stomps it
 and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
-![Layout of rre, run backend-8](runs/backend-8-layout.png)
+![Layout of rre, run backend-9](runs/backend-9-layout.png)
 
-The design is **not signed off**. The RTL is frozen (see the
-specification, section Floorplan). Run `backend-8` is the first whose
-detailed route ended clean (0 violations in 29 minutes at 8 threads, after
-macros stacked in one column were given a 2.16 um gap) and whose routed
-database was repaired on its own extraction (`make fix`, `make patch`) and
-judged whole by the sign-off command. It meets setup and hold at every
-corner and mode (slack, electrical, corners), and passes drc, lvs, rtl,
-equiv, ir, power and the other checks; it fails three: `gatesim` (every
-bench test from one of its three start states, see below), `clocks` (35
-clock pins over the 60 ps slew bar at TT, worst 96.8 ps) and `sdc` (the
-scan ports carry no budget in mode func). Each stands in `signoff/pending`
-with its figure and what is known of its cause. The ECO level `rre_eco`
-(run `eco-2`) fails the same `clocks` and `sdc` items and passes
-`gatesim`.
+`rre` is **signed off**: run `backend-9` gives `SIGNOFF PASS rre: 29
+passed` (setup +4.4 ps and hold +4.1 ps at the worst corners, clock pin slew
+42.6 ps at TT, drc, lvs, gatesim and every other check passing). Its clock
+tree keeps each gate copy's and balance buffer's registers close together,
+the scan ports carry budgets in mode func, and the bench's host model no
+longer answers a read of no line without end (see the run record). The
+final database of that run is not one that a new `make` repeats bit for
+bit: the placement step varies from run to run even at a fixed thread count
+(see the run record and "What is open"). The ECO level `rre_eco` is not yet
+signed off on this database; release 1.0 is not named.
 
 ## Targets and results
 
@@ -33,21 +29,22 @@ with its figure and what is known of its cause. The ECO level `rre_eco`
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | signoff `function3` (CI rehearsal at `ffbded7`) |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-8` (`9b41d64`) |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-9` (`c74094a`) |
 | SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
-| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-8` (`9b41d64`) |
+| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-9` (`c74094a`) |
 | `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
-| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | all registers 413.8 to 529.9 ps at SS (mean 471.8), 261.7 to 343.3 ps at FF; the port skew items of the sign-off's `clocks` check pass (SRAMs 52 to 90 ps early at SS by design) | `backend-8` (`4cf350e`) |
-| Hold cells, tree and global route | as few as the tree allows | 2,868 and 3,513 in all, 147 more in the routed-database repair and 1 in the patch (`backend-6`: 7,961 and 8,519) | `backend-8` (`9b41d64`, `977103e`, `d3bbded`) |
-| Setup and hold at global route, SS | sign-off 0 | setup WNS -3.9 ps, hold +10.9 ps (FF +7.9 ps) | `backend-8` (`9b41d64`) |
-| Global route overflow | none | 0 | `backend-8` (`9b41d64`) |
-| Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 29.4 minutes at 8 threads (13,781 markers after the first); the repair's three incremental routes 25 to 28 minutes each, 0 violations | `backend-8` (`9b41d64`) |
-| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +7.4 ps (SS), hold +7.0 / +6.8 / +4.2 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's per-corner report agrees to 0.1 ps | `backend-8` (`4cf350e`) |
+| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | port registers within 33.6 ps of the mean at SS (mean 475.9 ps), 26.2 ps at TT, 22.8 ps at FF; skew of all registers 80.6 ps (sign-off figure; `backend-8` 116.1) | `backend-9` (`c74094a`, sign-off at `f18ebf1`) |
+| Clock pin slew at TT, final database | at most 60 ps | 42.6 ps worst, 0 of 12,878 clock pins over (`backend-8`: 96.8 ps, 35 over) | `backend-9` (sign-off at `f18ebf1`) |
+| Hold cells, tree and global route | as few as the tree allows | 2,878 and 3,200 in all, 83 more in the routed-database repair and none in the patch (`backend-6`: 7,961 and 8,519) | `backend-9` (`c74094a`) |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS 0.0 ps, hold +14.4 ps (FF +10.0 ps) | `backend-9` (`c74094a`) |
+| Global route overflow | none | 0 | `backend-9` (`c74094a`) |
+| Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 40 minutes for the stage at 8 threads (13,966 markers after the first); the repair's incremental route 25 minutes, 0 violations | `backend-9` (`c74094a`) |
+| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +4.4 ps (SS), hold +5.4 / +8.3 / +4.1 ps (SS / TT / FF); sign-off's slack check passes 39 of 39 | `backend-9` (sign-off at `f18ebf1`) |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
-| Static IR drop | at most 2.5% | passes (sign-off `ir`, 2 of 2) | `backend-8` (`4cf350e`) |
-| Power | estimate 91 to 101 mW | 136.82 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-8` (`4cf350e`) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; gatesim, clocks and sdc failed | `backend-8` (`4cf350e`) |
+| Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-9` (sign-off at `f18ebf1`) |
+| Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-9` (sign-off at `f18ebf1`) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | `backend-9` (sign-off at `f18ebf1`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -96,42 +93,27 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-Each miss of the last sign-off run (`backend-8`) stands in
-`signoff/pending` with its figure and what is known of its cause:
-
-- `gatesim`: on the final netlist every bench test fails from its seed-1
-  start state (the runs from all ones and from seed 2 pass): the host model
-  reports a read that the design issued before the first `rst_n` pulse still
-  unreturned 2,049 cycles later. The same 48 runs passed on the database one
-  delay cell earlier, and `equiv` passes, so the two netlists are equal in
-  function and the added cell changes only the order in which the simulator
-  deals out the flops' random start values. The cause, in the design or in
-  the host model, is not found yet. A simulation-only assertion in the
-  ingress is known to fire before the first reset from some random start
-  states (see the verification notes); the two may be related.
-- `clocks`: 35 clock pins over 60 ps of slew at TT (worst 96.8 ps), all on
-  the last nets behind split clock gates and one in the register file. The
-  gated subtrees' leaf nets need a buffer or a larger driver.
-- `sdc`: the scan ports carry 0 ns of input and output delay in mode func,
-  not a budget against the mean clock arrival. This check failed in
-  `backend-6` too and had no pending row; any change to the constraints
-  reruns the flow from the floorplan.
-- The flow's final stage reports SS hold as -3.1 ps where sign-off reads
-  +7.0 ps, because it loads both corners in one session; `make
-  final-timing` (one session a mode and corner) agrees with sign-off to
-  0.1 ps and is the flow's last report.
-- The routed-database repair's own estimates were off by up to 24 ps on
-  nets it changed (see the run record); its rounds and the hold patch
-  judge only extracted results, at the cost of one incremental route
-  (25 to 28 minutes) each.
+- The ECO level `rre_eco` has not been judged on `backend-9`'s database; its
+  last sign-off run (`eco-2`, on `backend-8`) failed `clocks` and `sdc`,
+  the two items that `backend-9` mends in `rre`. Release 1.0 is not named.
+- `backend-9` was signed off by the sign-off command run by hand on its
+  final database, and its own scripts by the commands of their make
+  recipes, because a second `make` in the same build folder at another
+  thread count had rebuilt the stages up to the tree beside the running
+  route (see the run record). A whole `make signoff` of both levels from a
+  clean checkout has not been run since.
+- The placement step does not repeat exactly: two placements at 8 threads
+  from the same power-grid database differed (one equal to a 2-thread
+  placement). A clean `make` therefore does not rebuild `backend-9`'s
+  databases bit for bit; which step varies was not found.
+- The repair stage (`flow/fix.sh`) keeps the last routed database when a
+  round leaves no net to route, so a round that only swaps flavors is not
+  kept (in `backend-9`, one swap worth 2 ps of setup at SS).
+- The flow's final stage reports both corners in one session, which places
+  the port budgets against one reference for both; `make final-timing`
+  (one session a mode and corner) is the flow's last report.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
-- The ECO level `rre_eco` (run `eco-2`, on the final database of
-  `backend-8`): 10 banned instances swapped in place for their LVT twins,
-  the new capacitance's 16.7 ps of setup at SS won back, 46 nets routed
-  again clean in 32 minutes, and its first sign-off run: SIGNOFF FAIL, 28 checks passed, clocks and sdc failed (setup +2.0 ps and hold +4.1 ps at the new capacitance, power 137.42 mW).
-  Like `rre` it fails `clocks` (worst 101.1 ps at TT) and `sdc`, and it
-  passes `gatesim`, `slack`, `frozen` (pins, pin order, outline and
-  placement kept, one widened buffer excepted) and `rebuilt` (pin order
-  equal to `rre`'s, changed-instance list). Only the first of the ECO's
-  two rounds ran. Release 1.0 is not named.
+- The hand-off views of `rre_eco` in `eco-2` came from `rre`'s database
+  (the level's files were picked by `?=`, which the environment of a
+  recursive make overrode); mended in `flow/handoff.mk`, not yet rerun.
