@@ -249,4 +249,3 @@ lock,design,bench,coverage,mutants``):
      - 422.5 Gb/s
      - 65 cycles
      - 5
-* ``backend-9``: :doc:`2026-12-26-backend-9`
