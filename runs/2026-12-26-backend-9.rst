@@ -254,3 +254,56 @@ Results by check (items passed):
        sequential 16.5, combinational 12.6, leakage 1.9
 
 ``runs/signoff.csv`` was renewed by this run (``--record``).
+
+The flow's last report (``flow/eco_timing.tcl``, one session a mode and
+corner on the final database and its extraction, run by the commands of
+``make final-timing``) against the sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flow setup / hold (ps)
+     - Sign-off setup / hold (ps)
+   * - func, SS
+     - +4.4 / +5.4
+     - +4.4 / +5.4
+   * - func, TT
+     - +91.6 / +8.3
+     - +91.6 / +8.3
+   * - func, FF
+     - +134.4 / +4.1
+     - +134.4 / +4.1
+   * - shift, SS
+     - +627.7 / +5.6
+     - +627.7 / +5.4
+   * - shift, TT
+     - +721.9 / +4.2
+     - +721.9 / +8.3
+   * - shift, FF
+     - +775.0 / +0.9
+     - +775.0 / +4.1
+
+In mode func the two agree to 0.1 ps. In mode shift the flow's hold on the
+port paths differs by up to 4.1 ps (worst ``cpl_tdata[15]`` to
+``u_ingress.in_data[15]_reg``, +0.9 ps at FF in the flow's report, where
+sign-off's worst hold at FF is +4.1 ps on another path): the flow places the
+shift-mode port budgets against another mean clock arrival than sign-off
+does. ``backend-8``'s pre-patch report showed the same kind of difference
+(shift SS hold +16.9 ps against +7.0). The cause was not found; sign-off's
+figures are the ones that count, and the flow's shift-mode hold report is
+not trusted to a few ps.
+
+Clock report on the final database and its extraction
+(``scripts/clock_report.tcl``, insertion in ps, minimum, mean, maximum):
+
+::
+
+   clk      registers fast  sinks 12789 insertion  268.1  290.9  321.1 skew  53.0
+   clk      registers slow  sinks 12789 insertion  442.3  475.9  522.9 skew  80.6
+   clk      srams     fast  sinks    14 insertion  212.2  233.4  249.4 skew  37.2
+   clk      srams     slow  sinks    14 insertion  359.6  388.6  410.1 skew  50.5
+   reg_clk  registers fast  sinks    89 insertion   44.0   45.7   47.2 skew   3.2
+   reg_clk  registers slow  sinks    89 insertion   74.2   75.9   77.5 skew   3.2
+   leaf span: 1527 nets drive clock sinks, 1 reach farther than 45 um, farthest 61.8 um
+
