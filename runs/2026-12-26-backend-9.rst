@@ -255,6 +255,50 @@ Results by check (items passed):
 
 ``runs/signoff.csv`` was renewed by this run (``--record``).
 
+The project's own scripts ran after the command, by the commands of their
+make recipes in the order of ``make signoff-rre``, and the verdict script
+printed::
+
+   rre: SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, levels, faults, record; own scripts: 9 of 9 passed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Script
+     - Result
+     - Figures
+   * - ``scan-shift``, ``scan-shift-test``
+     - PASS
+     - 16 chains of the final netlist, 256 bits each, 0 wrong; a cut link in
+       chain 5 is rejected
+   * - ``four-state-sim``
+     - PASS
+     - no unknown output
+   * - ``cell-mix``
+     - PASS
+     - 73,192 cells in the final database (1.46 times the planned 50,000),
+       SLVT 4.3%; the placement it also read is the 2-thread one described
+       above (64,433 cells, SLVT 4.0%)
+   * - ``check-floorplan-final``, ``check-floorplan-final-test``
+     - PASS
+     - the final database accepted; a wire on M8 and a wire in the keep-out
+       rejected
+   * - ``latency-bound``, ``latency-bound-test``
+     - PASS
+     - 7 cycles at most from a staging read to the port; a copy with one
+       more stage (8) and a limit of 6 rejected
+   * - ``handoff``
+     - PASS
+     - GDS, LEF abstract, netlist, pin order (1,442 pins, equal to the
+       committed one), SPEF, SDC per mode and Liberty per corner, one
+       session each; ``clk`` latency 318.9 to 494.7 ps at SS, 242.2 to
+       379.2 ps at TT, 197.9 to 311.7 ps at FF
+
+The scan chain report that ``scan-shift`` reads (``reports/scan_chains.txt``)
+was rewritten by the 2-thread rerun of the scan stage; it is equal, line for
+line, to that of the 8-thread rebuild and to ``backend-8``'s.
+
 The flow's last report (``flow/eco_timing.tcl``, one session a mode and
 corner on the final database and its extraction, run by the commands of
 ``make final-timing``) against the sign-off figures:
