@@ -42,10 +42,8 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = [
-    "place11116",                         # BUFx6f to BUFx12f for setup at SS, wider; legalization moved it to free sites nearby
-]
-reason = "the setup repair at SS widened this buffer, and legalization moved it to free sites nearby with every other start cell locked; no macro or other start cell moved (run eco-2)"
+except = []
+reason = "the ECO swaps flavors and resizes cells in place and adds its buffers in free sites; in run eco-3 the check found no start cell moved"
 
 # MODES
 [[mode]]
