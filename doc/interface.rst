@@ -132,7 +132,9 @@ before the transfer.
      - in, out
      - 
      - Scan chains. ``scan_out`` is 0 in the RTL and is driven by the chains
-       after stitching.
+       after stitching. In functional mode ``scan_in`` reaches no register
+       and ``scan_out`` carries its chain's last flop; both have the port
+       budget of their chain's clock (see the integration notes).
 
 Normal operation
 ----------------

@@ -403,8 +403,11 @@ through the repair's second round. The hold patch (``make patch``) then puts
 a delay cell right ahead of each endpoint that still misses hold, with the
 repair's margin, on the repaired route's own extraction, and routes the
 changed nets again. The flow's last timing report is ``make final-timing``,
-one session a mode and corner on the final database and its extraction; in
-``backend-8`` it agreed with the sign-off figures to 0.1 ps at every corner.
+one session a mode and corner on the final database and its extraction. In
+``backend-8`` and ``backend-9`` it agreed with the sign-off figures to
+0.1 ps at every corner of mode ``func``; in mode ``shift`` its hold on the
+port paths differed from sign-off's by up to 4.1 ps in ``backend-9`` (cause
+not found), so only its ``func`` figures stand for sign-off's.
 
 Floorplan
 ---------
