@@ -9,8 +9,10 @@ it.
 Every figure below comes from run ``backend-9``, the first that the
 sign-off command passes for ``rre`` (``SIGNOFF PASS rre: 29 passed``), or was
 measured on its final database, unless another run is named. The ECO level
-``rre_eco`` is not yet signed off on that database, and no release is
-named, so the views can still change.
+``rre_eco`` on that database (run ``eco-3``) passes as well
+(``SIGNOFF PASS rre_eco: 30 passed``); its views come from its own database
+and the updated kit, and give ``clk`` latencies about 1% longer (323.5 to
+500.8 ps at SS). No release is named, so the views can still change.
 
 Hand-off views
 --------------
@@ -375,8 +377,9 @@ Open items
 ``backend-9`` passes every check of the sign-off command for ``rre``, and
 ``signoff/pending`` holds no row for that level. What the top should know:
 
-* The ECO level ``rre_eco`` has not been signed off on ``backend-9``'s
-  database, and no release is named.
+* No release is named: both levels were signed off by runs made by hand in
+  one build folder, not yet by one ``make signoff`` from a clean checkout,
+  and ``signoff run --release`` has not been run.
 * The figures rest on the SRAMs' typical-only views, as above.
 * A new ``make`` does not rebuild ``backend-9``'s database bit for bit,
   since the placement step varies from run to run; a rebuilt database must

@@ -198,6 +198,15 @@ OpenROAD (cells and macros).
      - 0
      - 13,966 router markers after iteration 0, 0 after iteration 4 (40 min); drc and lvs pass
      - 37,146 at global route
+   * - ``eco-3``
+     - whole sign-off run of ``rre_eco``: SIGNOFF PASS, 30 passed
+     - +1.3 (sign-off; -11.0 at the new capacitance before repair)
+     - 0.0
+     - +4.0 (sign-off)
+     - 3 added by the ECO
+     - 0
+     - 0 after the incremental route (24 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -212,6 +221,7 @@ Records:
 * ``backend-8``: :doc:`2026-12-26-backend-8`
 * ``eco-2``: :doc:`2026-12-26-eco-2`
 * ``backend-9``: :doc:`2026-12-26-backend-9`
+* ``eco-3``: :doc:`2026-12-26-eco-3`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

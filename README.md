@@ -10,16 +10,19 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
 ![Layout of rre, run backend-9](runs/backend-9-layout.png)
 
-`rre` is **signed off**: run `backend-9` gives `SIGNOFF PASS rre: 29
-passed` (setup +4.4 ps and hold +4.1 ps at the worst corners, clock pin slew
-42.6 ps at TT, drc, lvs, gatesim and every other check passing). Its clock
-tree keeps each gate copy's and balance buffer's registers close together,
-the scan ports carry budgets in mode func, and the bench's host model no
-longer answers a read of no line without end (see the run record). The
-final database of that run is not one that a new `make` repeats bit for
-bit: the placement step varies from run to run even at a fixed thread count
-(see the run record and "What is open"). The ECO level `rre_eco` is not yet
-signed off on this database; release 1.0 is not named.
+Both levels are **signed off**: run `backend-9` gives `SIGNOFF PASS rre:
+29 passed` (setup +4.4 ps and hold +4.1 ps at the worst corners, clock pin
+slew 42.6 ps at TT, drc, lvs, gatesim and every other check passing), and
+the ECO level on its database, run `eco-3`, gives `SIGNOFF PASS rre_eco: 30
+passed` (10 banned instances swapped, the new wire capacitance's 15.4 ps of
+setup won back, setup +1.3 ps). The project's own scripts pass on both (9 of
+9 and 7 of 7). The clock tree now keeps each gate copy's and balance
+buffer's registers close together, the scan ports carry budgets in mode
+func, and the bench's host model no longer answers a read of no line
+without end (see the run records). Both runs were made by hand in one build
+folder rather than by one `make signoff` from a clean checkout, and a new
+`make` does not repeat their databases bit for bit (see "What is open").
+Release 1.0 is not named.
 
 ## Targets and results
 
@@ -45,6 +48,7 @@ signed off on this database; release 1.0 is not named.
 | Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-9` (sign-off at `f18ebf1`) |
 | Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-9` (sign-off at `f18ebf1`) |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | `backend-9` (sign-off at `f18ebf1`) |
+| Whole sign-off run, ECO level `rre_eco` | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed; setup +1.3 ps, hold +4.0 ps at the new capacitance | `eco-3` (sign-off at `b2ec739`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -93,9 +97,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- The ECO level `rre_eco` has not been judged on `backend-9`'s database; its
-  last sign-off run (`eco-2`, on `backend-8`) failed `clocks` and `sdc`,
-  the two items that `backend-9` mends in `rre`. Release 1.0 is not named.
+- Release 1.0 is not named: the two passing runs (`backend-9`, `eco-3`)
+  were made by hand in one build folder, and `signoff run --release` has
+  not been run on either level.
 - `backend-9` was signed off by the sign-off command run by hand on its
   final database, and its own scripts by the commands of their make
   recipes, because a second `make` in the same build folder at another
@@ -116,4 +120,8 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   reason that no test from the specification can catch it.
 - The hand-off views of `rre_eco` in `eco-2` came from `rre`'s database
   (the level's files were picked by `?=`, which the environment of a
-  recursive make overrode); mended in `flow/handoff.mk`, not yet rerun.
+  recursive make overrode); mended in `flow/handoff.mk`, and `eco-3`'s
+  views come from its own database and extraction rules.
+- The flow's per-corner report (`make final-timing`) agrees with sign-off
+  to 0.1 ps in mode func; in mode shift its port-path hold differs by up to
+  4.1 ps (cause not found).
