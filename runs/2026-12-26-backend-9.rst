@@ -45,8 +45,16 @@ and a second placement at 8 threads from the same power-grid database gave
 a placement different from the first and equal to the 2-thread one. The
 floorplan and power-grid databases were equal at 2 and 8 threads. So the
 placement step does not repeat exactly from run to run on this machine, even
-at a fixed thread count; which step of ``flow/place.tcl`` varies was not
-found. The rebuild was stopped at global route to free the machine. The
+at a fixed thread count. A third placement at 8 threads gave a third
+database, while its global placement (``global_place.odb``, saved inside
+the stage) was equal in all three and in the 2-thread run. The stage's
+second half (``repair_design``, ``repair_timing``, legalization and
+mirroring) run in a session of its own from that saved global placement
+gave one and the same database four times, twice at 8 threads and twice at
+1. The variation therefore comes from running the repair in the same
+session as the multithreaded global placement, not from the thread count;
+splitting the stage into two sessions is the likely cure, not yet run
+through a whole flow. The rebuild was stopped at global route to free the machine. The
 final database of this record is therefore not one that a new ``make``
 reproduces bit for bit; it is the one signed off.
 

@@ -106,10 +106,14 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   thread count had rebuilt the stages up to the tree beside the running
   route (see the run record). A whole `make signoff` of both levels from a
   clean checkout has not been run since.
-- The placement step does not repeat exactly: two placements at 8 threads
-  from the same power-grid database differed (one equal to a 2-thread
-  placement). A clean `make` therefore does not rebuild `backend-9`'s
-  databases bit for bit; which step varies was not found.
+- The placement step does not repeat exactly: three placements at 8
+  threads from the same power-grid database differed, though their global
+  placements were equal. Its repair and legalization, run in a session of
+  their own from the saved global placement, repeated exactly four times
+  (at 8 and at 1 thread), so the stage is to be split into two sessions;
+  not yet done, since it needs a whole run to show that the later stages
+  repeat too. A clean `make` therefore does not rebuild `backend-9`'s
+  databases bit for bit.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
   kept (in `backend-9`, one swap worth 2 ps of setup at SS).
