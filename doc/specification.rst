@@ -406,8 +406,10 @@ changed nets again. The flow's last timing report is ``make final-timing``,
 one session a mode and corner on the final database and its extraction. In
 ``backend-8`` and ``backend-9`` it agreed with the sign-off figures to
 0.1 ps at every corner of mode ``func``; in mode ``shift`` its hold on the
-port paths differed from sign-off's by up to 4.1 ps in ``backend-9`` (cause
-not found), so only its ``func`` figures stand for sign-off's.
+port paths differed from sign-off's by up to 4.1 ps in ``backend-9``,
+because its sessions read the kit's Liberty as installed, through whose
+clock gates the timer passes no rising edge once ``test_mode`` holds SE
+high; only its ``func`` figures stand for sign-off's.
 
 Floorplan
 ---------

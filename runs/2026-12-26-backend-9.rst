@@ -339,12 +339,18 @@ corner on the final database and its extraction, run by the commands of
 In mode func the two agree to 0.1 ps. In mode shift the flow's hold on the
 port paths differs by up to 4.1 ps (worst ``cpl_tdata[15]`` to
 ``u_ingress.in_data[15]_reg``, +0.9 ps at FF in the flow's report, where
-sign-off's worst hold at FF is +4.1 ps on another path): the flow places the
-shift-mode port budgets against another mean clock arrival than sign-off
-does. ``backend-8``'s pre-patch report showed the same kind of difference
-(shift SS hold +16.9 ps against +7.0). The cause was not found; sign-off's
-figures are the ones that count, and the flow's shift-mode hold report is
-not trusted to a few ps.
+sign-off's worst hold at FF is +4.1 ps on another path). The cause: in mode
+shift ``test_mode`` holds every clock gate's SE high, and with the kit's
+Liberty as installed the timer then passes no rising edge through a clock
+gate (the condition on the gate's fall arc, which the flow's own checks
+already strip from a copy of the Liberty, but ``flow/eco_timing.tcl`` does
+not). The registers behind the gates then have no clock in the flow's
+shift sessions, and the mean clock arrival that places the port budgets is
+taken without them: 284.7 ps at FF in shift against 290.9 ps in func (a
+session of each on the final database), where sign-off reads 290.9 ps in
+both. ``backend-8``'s report showed the same kind of difference. Sign-off's
+figures are the ones that count; the flow's shift-mode report is not
+trusted until its sessions read the same Liberty copy.
 
 Clock report on the final database and its extraction
 (``scripts/clock_report.tcl``, insertion in ps, minimum, mean, maximum):

@@ -128,4 +128,6 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   views come from its own database and extraction rules.
 - The flow's per-corner report (`make final-timing`) agrees with sign-off
   to 0.1 ps in mode func; in mode shift its port-path hold differs by up to
-  4.1 ps (cause not found).
+  4.1 ps, because its sessions read the kit's Liberty as installed, through
+  whose clock gates the timer passes no rising edge once `test_mode` holds
+  SE high (the flow's own checks already read a mended copy).
