@@ -207,6 +207,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 after the incremental route (24 min); drc and lvs pass
      - 
+   * - ``backend-10``
+     - ``make signoff-rre`` from a clean checkout: SIGNOFF PASS, 29 passed
+     - +5.7 (sign-off, every corner and mode)
+     - 0.0
+     - +13.5 / +4.6 (sign-off; TT +9.8)
+     - 2,878 / 3,198, and 89 in the routed-database repair
+     - 0
+     - 13,860 router markers after iteration 0, 0 after iteration 4 (42 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -222,6 +231,7 @@ Records:
 * ``eco-2``: :doc:`2026-12-26-eco-2`
 * ``backend-9``: :doc:`2026-12-26-backend-9`
 * ``eco-3``: :doc:`2026-12-26-eco-3`
+* ``backend-10``: :doc:`2026-12-26-backend-10`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

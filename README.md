@@ -19,10 +19,12 @@ setup won back, setup +1.3 ps). The project's own scripts pass on both (9 of
 9 and 7 of 7). The clock tree now keeps each gate copy's and balance
 buffer's registers close together, the scan ports carry budgets in mode
 func, and the bench's host model no longer answers a read of no line
-without end (see the run records). Both runs were made by hand in one build
-folder rather than by one `make signoff` from a clean checkout, and a new
-`make` does not repeat their databases bit for bit (see "What is open").
-Release 1.0 is not named.
+without end (see the run records). Those two runs were made by hand in one
+build folder. Run `backend-10`, one `make signoff-rre` from a clean checkout
+at `b2ec739` with the same flow, gives `SIGNOFF PASS rre: 29 passed` as well
+(setup +5.7 ps, hold +4.6 ps), with a database that differs from
+`backend-9`'s, since the placement step does not repeat exactly (see "What
+is open"). Release 1.0 is not named.
 
 ## Targets and results
 
@@ -48,6 +50,7 @@ Release 1.0 is not named.
 | Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-9` (sign-off at `f18ebf1`) |
 | Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-9` (sign-off at `f18ebf1`) |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | `backend-9` (sign-off at `f18ebf1`) |
+| Whole `make signoff-rre` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; setup +5.7 ps, hold +4.6 ps | `backend-10` (`b2ec739`) |
 | Whole sign-off run, ECO level `rre_eco` | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed; setup +1.3 ps, hold +4.0 ps at the new capacitance | `eco-3` (sign-off at `b2ec739`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
@@ -97,15 +100,17 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.0 is not named: the two passing runs (`backend-9`, `eco-3`)
-  were made by hand in one build folder, and `signoff run --release` has
-  not been run on either level.
+- Release 1.0 is not named: `rre_eco` passed (`eco-3`) on `backend-9`'s
+  database, by hand in that run's build folder, while the clean `make
+  signoff-rre` (`backend-10`) gave another database, on which the ECO level
+  has not run; one `make signoff` of both levels from a clean checkout and
+  `signoff run --release` are still to be run.
 - `backend-9` was signed off by the sign-off command run by hand on its
   final database, and its own scripts by the commands of their make
   recipes, because a second `make` in the same build folder at another
   thread count had rebuilt the stages up to the tree beside the running
-  route (see the run record). A whole `make signoff` of both levels from a
-  clean checkout has not been run since.
+  route (see the run record). `backend-10` repeated the flow by one `make
+  signoff-rre` from a clean checkout and passed.
 - The placement step does not repeat exactly: three placements at 8
   threads from the same power-grid database differed, though their global
   placements were equal. Its repair and legalization, run in a session of
