@@ -11,7 +11,8 @@ status=0
 if [ -f "$dir/signoff.status" ] && [ -f "$dir/signoff.out" ]; then
     verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$dir/signoff.out" | tail -1)
     [ -n "$verdict" ] || verdict="no verdict line in $dir/signoff.out"
-    [ "$verdict" = "SIGNOFF PASS" ] && [ "$(cat "$dir/signoff.status")" = 0 ] || status=1
+    # The command's last line reads "SIGNOFF PASS NAME: N passed; ..." when it signs off.
+    [[ "$verdict" == "SIGNOFF PASS $level:"* ]] && [ "$(cat "$dir/signoff.status")" = 0 ] || status=1
 else
     verdict="the sign-off command did not run (no $dir/signoff.status)"
     status=1
