@@ -98,3 +98,33 @@ Clock pin slew 42.6 ps at TT (0 of 12,878 over 60), ``clk`` skew 79.1 ps,
 port skew 33.5 ps; IR drop VDD 2.34%, VSS 1.46%; power 136.72 mW; drc 0
 violations, lvs 7 of 7, routing 0 violations over 779,517 um of wire;
 gatesim 24 of 24. ``runs/signoff.csv`` is renewed from this run.
+
+The project's own scripts ran in the same ``make signoff-rre`` and the
+verdict script printed::
+
+   rre: SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, levels, faults, record; own scripts: 9 of 9 passed
+
+(scan shift of 16 chains with 0 wrong bits and the cut link rejected; no
+unknown output in the four-state simulation; 73,199 cells, inside the cell
+mix bars; the final floorplan check passed with its two planted wires
+rejected; 7 cycles from a staging read to the port, with the extra stage
+and the tighter limit rejected; every hand-off view written.) ``make`` then
+ended with ``Error 1``: ``scripts/verdict.sh`` compared the command's whole
+last line with ``SIGNOFF PASS`` and so reported a failure on a passing run,
+the first it had seen. That comparison is mended at ``b8d492c`` and checked
+on this run (exit 0) and on failing and missing runs (exit 1).
+
+Clock report on the final database and its extraction (``make
+build/flow/reports/clock_final.txt`` after the run)::
+
+   clk      registers fast  sinks 12789 insertion  268.1  290.9  320.2 skew  52.0
+   clk      registers slow  sinks 12789 insertion  442.3  475.8  521.4 skew  79.1
+   clk      srams     fast  sinks    14 insertion  212.4  233.5  247.8 skew  35.4
+   clk      srams     slow  sinks    14 insertion  359.9  388.7  408.0 skew  48.1
+   reg_clk  registers fast  sinks    89 insertion   44.0   45.7   47.2 skew   3.2
+   reg_clk  registers slow  sinks    89 insertion   74.2   75.9   77.5 skew   3.2
+   leaf span: 1527 nets drive clock sinks, 1 reach farther than 45 um, farthest 61.8 um
+
+.. figure:: backend-10-layout.png
+
+   The final layout of ``backend-10`` (``reports/layout.png``).
