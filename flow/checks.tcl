@@ -8,30 +8,14 @@ if {[info exists ::env(CHECK_MODE)]} { set mode $::env(CHECK_MODE) }
 set failures {}
 
 # KIT
-# The kit's clock gates give their CLK to GCLK fall arc a condition on ENA and SE. Once scan_en holds SE
-# high, the timer takes that condition as met and drops the unconditioned rise arc beside it, so no rising
-# edge passes a gate in shift mode. The flop libraries are read with that condition removed.
-file mkdir $build_dir/liberty
+# The flop libraries are read through the copy that mended_liberty writes (flow/util.tcl), since the kit's
+# clock gates pass no rising edge in shift mode as installed.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
 foreach lib $slow_libs {
-    if {[string match *_SEQ_* [file tail $lib]]} {
-        set file [open $lib]
-        set text [read $file]
-        close $file
-        set gates [regexp -all {clock_gating_integrated_cell} $text]
-        set removed [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
-        if {$removed != $gates} {
-            error "[file tail $lib]: $removed gate arc conditions removed for $gates clock gates"
-        }
-        set lib $build_dir/liberty/[file tail $lib]
-        set file [open $lib w]
-        puts -nonewline $file $text
-        close $file
-    }
-    read_liberty $lib
+    read_liberty [mended_liberty $lib]
 }
 read_db $build_dir/$stage.odb
 

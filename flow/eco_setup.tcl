@@ -26,13 +26,20 @@ if {[info exists ::env(ECO_DIR)]} { set eco_dir $::env(ECO_DIR) }
 
 # One corner a session, as sign-off times them. With several corners loaded, at_mean_arrival picks one
 # reference register for all of them, which moved input hold paths by up to 11 ps against sign-off's.
-proc load_eco_corner {odb corner} {
+# A report session (mended 1) reads the flop libraries through the copy that mended_liberty writes
+# (flow/util.tcl), so that in shift mode the clock gates pass their rising edge as sign-off times them.
+# The repair sessions read the installed libraries: they leave scan enable free, where the gates' arcs
+# are whole.
+proc load_eco_corner {odb corner {mended 0}} {
     global eco_tech_lef cell_lefs macro_lefs macro_libs eco_layer_rc
     read_lef $eco_tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
     foreach lib [concat [kit_libs $corner] $macro_libs] {
+        if {$mended} {
+            set lib [mended_liberty $lib]
+        }
         read_liberty $lib
     }
     read_db $odb

@@ -9,7 +9,7 @@ set mode $::env(ECO_TIMING_MODE)
 set corner $::env(ECO_TIMING_CORNER)
 set label $::env(ECO_TIMING_LABEL)
 
-load_eco_corner $odb $corner
+load_eco_corner $odb $corner 1
 
 # Before its detailed route, the repaired database keeps the extraction only on nets that the ECO
 # left alone, and the others are estimated.

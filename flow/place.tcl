@@ -20,18 +20,3 @@ global_placement -timing_driven -density $place_density -pad_left $cell_padding 
 estimate_parasitics -placement
 report_stage global_place
 save_stage global_place
-
-# REPAIR
-repair_design
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
-
-# LEGALIZATION
-# A wider search than the default lets a cell that global placement left in a
-# pocket between macro halos find a legal site.
-legalize
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage place
-save_stage place

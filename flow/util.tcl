@@ -9,6 +9,35 @@ proc read_kit {} {
     }
 }
 
+
+# The kit's clock gates give their CLK to GCLK fall arc a condition on ENA and SE. Once scan_en holds SE
+# high, the timer takes that condition as met and drops the unconditioned rise arc beside it, so no rising
+# edge passes a gate in shift mode. A flop library is read through a copy in build/liberty with that
+# condition removed; the copy is written under a name of its own and renamed, so that sessions side by
+# side never read a half-written file. Other libraries are returned as they are.
+proc mended_liberty {lib} {
+    global build_dir
+    if {![string match *_SEQ_* [file tail $lib]]} {
+        return $lib
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set gates [regexp -all {clock_gating_integrated_cell} $text]
+    set removed [regsub -all {(timing_type : combinational_fall;\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+    if {$removed != $gates} {
+        error "[file tail $lib]: $removed gate arc conditions removed for $gates clock gates"
+    }
+    file mkdir $build_dir/liberty
+    set mended $build_dir/liberty/[file tail $lib]
+    set partial $mended.[pid]
+    set file [open $partial w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $partial $mended
+    return $mended
+}
+
 # While the SDC is read, a query that matches nothing stops the run, so a renamed register never
 # silently drops a constraint. The tools' own scripts expect the plain commands afterwards.
 set strict_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
