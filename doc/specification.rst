@@ -403,13 +403,26 @@ through the repair's second round. The hold patch (``make patch``) then puts
 a delay cell right ahead of each endpoint that still misses hold, with the
 repair's margin, on the repaired route's own extraction, and routes the
 changed nets again. The flow's last timing report is ``make final-timing``,
-one session a mode and corner on the final database and its extraction. In
-``backend-8`` and ``backend-9`` it agreed with the sign-off figures to
-0.1 ps at every corner of mode ``func``; in mode ``shift`` its hold on the
-port paths differed from sign-off's by up to 4.1 ps in ``backend-9``,
-because its sessions read the kit's Liberty as installed, through whose
-clock gates the timer passes no rising edge once ``test_mode`` holds SE
-high; only its ``func`` figures stand for sign-off's.
+one session a mode and corner on the final database and its extraction. It
+reads the flop libraries through a copy whose clock gates keep their rising
+edge once ``test_mode`` holds SE high (``mended_liberty`` in
+``flow/util.tcl``; read as installed, the timer passes no rising edge
+through them in mode ``shift``, while sign-off times those registers). In
+run ``backend-11`` it agreed with the sign-off figures to 0.1 ps at every
+corner of both modes; in ``backend-9``, before it read the mended copy, its
+shift-mode hold on the port paths had differed by up to 4.1 ps. The repair
+sessions read the installed libraries, since they leave scan enable free,
+where the gates' arcs are whole.
+
+Each stage runs at a pinned thread count (8; 3 for the repair sessions),
+and ``make`` runs each in a session of its own from the saved database of
+the stage before. A step that follows multithreaded steps in the same
+session did not always repeat: in the placement stage, repair and
+legalization gave a different database from run to run until they moved
+to a session of their own (``flow/place_repair.tcl``), and in run
+``backend-11`` the mirroring at the end of the tree stage still varied by
+one register between two clean runs, while the same mirroring in a fresh
+session repeated (see that run's record).
 
 Floorplan
 ---------
