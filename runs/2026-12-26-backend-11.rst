@@ -131,6 +131,21 @@ planted wires rejected; 7 cycles at most from a staging read to the port
 over three tests, with the extra stage and the limit of 6 rejected; every
 hand-off view written, one session a corner for the Liberty views.)
 
+Release bars
+------------
+
+Once the run's sign-off command had ended, ``signoff run signoff/rre.toml
+--release -j 7`` ran on the same build folder (its own output folder, no
+record), beside the project's own scripts and the start of the ECO level;
+the ECO's detailed route was held stopped until it ended, since the two do
+not fit in the machine's memory together::
+
+   SIGNOFF PASS rre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It judged the same figures, and its ``record`` check compared the 17
+figures of ``runs/signoff.csv`` that this run had just written (17 of 17
+passed).
+
 Does the flow repeat?
 ---------------------
 
