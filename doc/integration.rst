@@ -6,13 +6,14 @@ Integration
 M5 at the edges and its supply grid up to M9, fed from bumps straight above
 it.
 
-Every figure below comes from run ``backend-9``, the first that the
-sign-off command passes for ``rre`` (``SIGNOFF PASS rre: 29 passed``), or was
-measured on its final database, unless another run is named. The ECO level
-``rre_eco`` on that database (run ``eco-3``) passes as well
-(``SIGNOFF PASS rre_eco: 30 passed``); its views come from its own database
-and the updated kit, and give ``clk`` latencies about 1% longer (323.5 to
-500.8 ps at SS). No release is named, so the views can still change.
+Every figure below comes from run ``backend-11``, one ``make signoff``
+from a clean checkout at ``bc52666`` that the sign-off command passes for
+``rre`` (``SIGNOFF PASS rre: 29 passed``, and 30 with its release bars), or
+was measured on its final database, unless another run is named.
+The ECO level ``rre_eco`` passed on the database of ``backend-9``, an
+earlier run of the same flow (run ``eco-3``, ``SIGNOFF PASS rre_eco: 30
+passed``); its run on ``backend-11``'s database is not yet recorded. No
+release is named, so the views can still change.
 
 Hand-off views
 --------------
@@ -163,7 +164,7 @@ Supply and bump model
 * With those sources and 136.7 mW on the sign-off run's workload at TT,
   the worst static drop is 2.34% (16.4 mV) on VDD, at the buffer that clocks
   one staging macro, and 1.46% on VSS, against the 2.5% limit
-  (``backend-9``; ``backend-6`` read 2.54% at the tag table macro before
+  (``backend-11``; ``backend-6`` read 2.54% at the tag table macro before
   the grid was strengthened there).
 * The sources are ideal, so the drop in the package, the bumps and the top's
   own grid adds to the block's. The block's share is 2.34% of the 2.5%
@@ -208,19 +209,19 @@ this input capacitance of the clock pin:
      - ``reg_clk`` min, max (ps)
      - ``reg_clk`` pin (fF)
    * - SS
-     - 318.9, 494.7
+     - 319.2, 493.4
      - 21.8
-     - 59.2, 66.4
+     - 59.2, 66.6
      - 4.8
    * - TT
-     - 242.2, 379.2
-     - 22.0
-     - 45.3, 51.3
+     - 242.5, 378.2
+     - 21.9
+     - 45.3, 51.4
      - 4.9
    * - FF
-     - 197.9, 311.7
+     - 198.1, 310.9
      - 22.2
-     - 37.3, 42.6
+     - 37.3, 42.7
      - 5.0
 
 * The views carry no OCV derate, because ``write_timing_model`` leaves the
@@ -231,8 +232,8 @@ this input capacitance of the clock pin:
   latest sink is the clock pin of a staging check bit macro.
 * Port budgets count from the mean clock arrival at the block's registers,
   so the top balances its clock to that mean. Sign-off measured it on the
-  final database at 475.9 ps for ``clk`` and 75.9 ps for ``reg_clk`` at SS,
-  357.6 and 56.8 ps at TT, and 290.9 and 45.7 ps at FF. (Those figures
+  final database at 476.0 ps for ``clk`` and 75.9 ps for ``reg_clk`` at SS,
+  357.8 and 56.8 ps at TT, and 291.1 and 45.7 ps at FF. (Those figures
   include the clock pin's driver in the sign-off constraints; the views,
   written without it, give each arc without that driver.)
 
@@ -345,7 +346,7 @@ are reported by the stitch step in ``build/flow/reports/scan_chains.txt``.
      - Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 
 A shift simulation of the final netlist (``make scan-shift``) flushed 256
-bits through every chain with no wrong bit in ``backend-9``. No ATPG pattern
+bits through every chain with no wrong bit in ``backend-11``. No ATPG pattern
 set has been generated.
 
 SRAM views and what the top must check
@@ -363,7 +364,7 @@ figure that rests on them is an estimate. This leaves the top to check:
 * The block's internal slack at SS and FF is an estimate. Once the
   memories' real SS and FF views exist, the block must be timed again with
   them, and its hold repair at the macro inputs redone (the worst hold at
-  FF in ``backend-9`` is +4.1 ps, between two staging registers).
+  FF in ``backend-11`` is +4.9 ps, between two ingress registers).
 * The GDS holds the macros as empty cells, so DRC and LVS at the top treat
   them as black boxes until their layouts exist.
 * The IR figure uses the specification's macro power (4 mW for each
@@ -374,13 +375,15 @@ figure that rests on them is an estimate. This leaves the top to check:
 Open items
 ----------
 
-``backend-9`` passes every check of the sign-off command for ``rre``, and
-``signoff/pending`` holds no row for that level. What the top should know:
+``backend-11`` passes every check of the sign-off command for ``rre``, with
+and without its release bars, and ``signoff/pending`` holds no row. What the
+top should know:
 
-* No release is named: both levels were signed off by runs made by hand in
-  one build folder, not yet by one ``make signoff`` from a clean checkout,
-  and ``signoff run --release`` has not been run.
+* No release is named: the ECO level of the same ``make signoff`` has
+  still to pass.
 * The figures rest on the SRAMs' typical-only views, as above.
-* A new ``make`` does not rebuild ``backend-9``'s database bit for bit,
-  since the placement step varies from run to run; a rebuilt database must
-  be signed off again before its views replace these.
+* A new ``make`` does not yet rebuild ``backend-11``'s database bit for
+  bit: the mirroring step at the end of the tree stage varied by one
+  register between two clean runs. A rebuilt database must be signed off
+  again before its views replace these.
+

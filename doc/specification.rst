@@ -330,6 +330,7 @@ stage and on the final database. A trial tree on ``backend-8``'s scan
 database with the span limits had 1 of 1,527 last nets beyond 45 um
 (61.8 um, a net that read 39.8 ps at TT in ``backend-8``), against 28
 beyond it in ``backend-8``'s final database.
+
 * The SRAM clock pins are left out of the build and then fed, each by a
   ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
   ahead of the mean register at SS. An SRAM needs 50 ps of input hold at every

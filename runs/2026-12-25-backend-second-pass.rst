@@ -1,5 +1,5 @@
 Second pass: split clock gates, balanced leaves, first routed database
-=====================================================================
+======================================================================
 
 Runs ``backend-2`` and ``backend-3`` started from the ``trial-2`` placement
 (the current RTL) and its scan stitching, at 8 threads for every stage but

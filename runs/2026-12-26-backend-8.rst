@@ -1,5 +1,5 @@
 Backend-8: the stacking gap, the routed-database repair and the first whole sign-off
-===================================================================================
+====================================================================================
 
 ``backend-8`` is the first run whose detailed route ended clean and whose
 routed database was timed, repaired and judged whole. It was built from an

@@ -1,5 +1,5 @@
 Backend-9: span-limited clock tree, scan port budgets, and SIGNOFF PASS for rre
-==============================================================================
+===============================================================================
 
 ``backend-9`` is the first run of ``rre`` that the sign-off command passes:
 ``SIGNOFF PASS rre: 29 passed``. Against ``backend-8`` it carries three

@@ -216,6 +216,15 @@ OpenROAD (cells and macros).
      - 0
      - 13,860 router markers after iteration 0, 0 after iteration 4 (42 min); drc and lvs pass
      - 
+   * - ``backend-11``
+     - ``make signoff`` of both levels from a clean checkout: SIGNOFF PASS, 29 passed; with ``--release``, 30 passed
+     - +3.9 (sign-off, every corner and mode)
+     - 0.0
+     - +6.1 / +4.9 (sign-off; TT +8.5)
+     - 2,878 / 3,198, and 95 in the routed-database repair
+     - 0
+     - 13,865 router markers after iteration 0, 0 after iteration 4 (38 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -232,6 +241,7 @@ Records:
 * ``backend-9``: :doc:`2026-12-26-backend-9`
 * ``eco-3``: :doc:`2026-12-26-eco-3`
 * ``backend-10``: :doc:`2026-12-26-backend-10`
+* ``backend-11``: :doc:`2026-12-26-backend-11`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -1,19 +1,19 @@
 name,figure,value
 rre,bench_packet_cycles,65
 rre,bench_throughput_gbps,422.5
-rre,cell_area_um2,10796
+rre,cell_area_um2,10796.4
 rre,core_area_um2,66960.7
 rre,die_area_um2,69293.5
 rre,excepted_endpoints,348
 rre,exceptions,13
-rre,hold_slack_ns,0.004607
+rre,hold_slack_ns,0.004896
 rre,max_delays_ns,0.9
 rre,period_ns,0.909
-rre,power_mw,136.719
-rre,setup_slack_ns,0.005695
+rre,power_mw,136.715
+rre,setup_slack_ns,0.003901
 rre,synth_cells,61866
 rre,timed_endpoints,58871
-rre,wire_length_um,779517
+rre,wire_length_um,779496
 rre_eco,bench_packet_cycles,65
 rre_eco,bench_throughput_gbps,422.5
 rre_eco,cell_area_um2,10795.8

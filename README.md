@@ -8,23 +8,19 @@ releases them in request order as READ response packets with BTH and AETH.
 A poisoned or uncorrectable chunk turns its packet into a NAK or stomps it
 and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
-![Layout of rre, run backend-9](runs/backend-9-layout.png)
+![Layout of rre, run backend-11](runs/backend-11-layout.png)
 
-Both levels are **signed off**: run `backend-9` gives `SIGNOFF PASS rre:
-29 passed` (setup +4.4 ps and hold +4.1 ps at the worst corners, clock pin
-slew 42.6 ps at TT, drc, lvs, gatesim and every other check passing), and
-the ECO level on its database, run `eco-3`, gives `SIGNOFF PASS rre_eco: 30
-passed` (10 banned instances swapped, the new wire capacitance's 15.4 ps of
-setup won back, setup +1.3 ps). The project's own scripts pass on both (9 of
-9 and 7 of 7). The clock tree now keeps each gate copy's and balance
-buffer's registers close together, the scan ports carry budgets in mode
-func, and the bench's host model no longer answers a read of no line
-without end (see the run records). Those two runs were made by hand in one
-build folder. Run `backend-10`, one `make signoff-rre` from a clean checkout
-at `b2ec739` with the same flow, gives `SIGNOFF PASS rre: 29 passed` as well
-(setup +5.7 ps, hold +4.6 ps), with a database that differs from
-`backend-9`'s, since the placement step does not repeat exactly (see "What
-is open"). Release 1.0 is not named.
+`rre` is **signed off** by run `backend-11`, one `make signoff` from a
+clean checkout at `bc52666`: `SIGNOFF PASS rre: 29 passed` (setup +3.9 ps
+and hold +4.9 ps at the worst corners, clock pin slew 42.6 ps at TT, drc,
+lvs, gatesim and every other check passing), the project's own scripts 9 of
+9, and `signoff run --release` on the same build `SIGNOFF PASS rre: 30
+passed`. The placement stage now runs in two sessions and repeats exactly;
+the flow's own last report agrees with sign-off to 0.1 ps in both modes.
+The ECO level `rre_eco` of the same `make signoff` was still running when
+this was written; it passed before on `backend-9`'s database (run `eco-3`,
+`SIGNOFF PASS rre_eco: 30 passed`). Release 1.0 is not named until that
+level passes in this run.
 
 ## Targets and results
 
@@ -34,24 +30,23 @@ is open"). Release 1.0 is not named.
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | signoff `skid-function` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | signoff `skid-function` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | signoff `function3` (CI rehearsal at `ffbded7`) |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,880 | `backend-9` (`c74094a`) |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 61,866 (sign-off count; 73,202 placed cells on the final database) | `backend-11` (`bc52666`) |
 | SLVT share | at most 35% | 7.0% at synthesis | `skid-1` |
-| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-9` (`c74094a`) |
+| Setup at SS after placement, ideal clocks | trial bar -45 ps, sign-off 0 | WNS -74.2 ps (-10.6 in `backend-7`; the placement moved with the stacking gap) | `backend-11` (`bc52666`) |
 | `hrd_ready` and `rsp_tready` after placement | within their budgets | +241.0 ps and +57.3 ps | `skid-1` |
 | Core, 1.7:1 from 52% | derived, frozen | 336.96 x 198.72 um | `skid-1` |
-| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | port registers within 33.6 ps of the mean at SS (mean 475.9 ps), 26.2 ps at TT, 22.8 ps at FF; skew of all registers 80.6 ps (sign-off figure; `backend-8` 116.1) | `backend-9` (`c74094a`, sign-off at `f18ebf1`) |
-| Clock pin slew at TT, final database | at most 60 ps | 42.6 ps worst, 0 of 12,878 clock pins over (`backend-8`: 96.8 ps, 35 over) | `backend-9` (sign-off at `f18ebf1`) |
-| Hold cells, tree and global route | as few as the tree allows | 2,878 and 3,200 in all, 83 more in the routed-database repair and none in the patch (`backend-6`: 7,961 and 8,519) | `backend-9` (`c74094a`) |
-| Setup and hold at global route, SS | sign-off 0 | setup WNS 0.0 ps, hold +14.4 ps (FF +10.0 ps) | `backend-9` (`c74094a`) |
-| Global route overflow | none | 0 | `backend-9` (`c74094a`) |
-| Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 40 minutes for the stage at 8 threads (13,966 markers after the first); the repair's incremental route 25 minutes, 0 violations | `backend-9` (`c74094a`) |
-| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +4.4 ps (SS), hold +5.4 / +8.3 / +4.1 ps (SS / TT / FF); sign-off's slack check passes 39 of 39 | `backend-9` (sign-off at `f18ebf1`) |
+| Register clock arrivals, `clk`, final database | within 45 ps of the mean (5% of the period) for port registers | port registers within 33.6 ps of the mean at SS (mean 476.0 ps), 26.1 ps at TT, 22.8 ps at FF; skew of all registers 79.1 ps (sign-off figure; `backend-8` 116.1) | `backend-11` (`bc52666`) |
+| Clock pin slew at TT, final database | at most 60 ps | 42.6 ps worst, 0 of 12,878 clock pins over (`backend-8`: 96.8 ps, 35 over) | `backend-11` (`bc52666`) |
+| Hold cells, tree and global route | as few as the tree allows | 2,878 and 3,198 in all, 95 more in the routed-database repair and none in the patch (`backend-6`: 7,961 and 8,519) | `backend-11` (`bc52666`) |
+| Setup and hold at global route, SS | sign-off 0 | setup WNS +0.5 ps, hold +14.4 ps (FF +10.0 ps) | `backend-11` (`bc52666`) |
+| Global route overflow | none | 0 | `backend-11` (`bc52666`) |
+| Detailed route | no violation, at most about 2 hours | 0 violations after the fifth iteration, 38 minutes for the stage at 8 threads (13,865 markers after the first); the repair's incremental route 28 minutes, 0 violations | `backend-11` (`bc52666`) |
+| Setup and hold on extracted parasitics, every corner and mode | sign-off 0 | setup WNS +3.9 ps (SS), hold +6.1 / +8.5 / +4.9 ps (SS / TT / FF); sign-off's slack check passes 39 of 39; the flow's own last report agrees to 0.1 ps in both modes | `backend-11` (`bc52666`) |
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
-| Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-9` (sign-off at `f18ebf1`) |
-| Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-9` (sign-off at `f18ebf1`) |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed | `backend-9` (sign-off at `f18ebf1`) |
-| Whole `make signoff-rre` from a clean checkout | SIGNOFF PASS | SIGNOFF PASS: 29 checks passed; setup +5.7 ps, hold +4.6 ps | `backend-10` (`b2ec739`) |
-| Whole sign-off run, ECO level `rre_eco` | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed; setup +1.3 ps, hold +4.0 ps at the new capacitance | `eco-3` (sign-off at `b2ec739`) |
+| Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-11` (`bc52666`) |
+| Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-11` (`bc52666`) |
+| Whole `make signoff` from a clean checkout, `rre` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 29 checks passed; own scripts 9 of 9; `signoff run --release` on the same build: SIGNOFF PASS, 30 passed | `backend-11` (`bc52666`) |
+| Whole sign-off run, ECO level `rre_eco` | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed; setup +1.3 ps, hold +4.0 ps at the new capacitance, on `backend-9`'s database; the ECO on `backend-11`'s is still running | `eco-3` (sign-off at `b2ec739`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -100,39 +95,30 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.0 is not named: `rre_eco` passed (`eco-3`) on `backend-9`'s
-  database, by hand in that run's build folder, while the clean `make
-  signoff-rre` (`backend-10`) gave another database, on which the ECO level
-  has not run; one `make signoff` of both levels from a clean checkout and
-  `signoff run --release` are still to be run.
-- `backend-9` was signed off by the sign-off command run by hand on its
-  final database, and its own scripts by the commands of their make
-  recipes, because a second `make` in the same build folder at another
-  thread count had rebuilt the stages up to the tree beside the running
-  route (see the run record). `backend-10` repeated the flow by one `make
-  signoff-rre` from a clean checkout and passed.
-- The placement step does not repeat exactly: three placements at 8
-  threads from the same power-grid database differed, though their global
-  placements were equal. Its repair and legalization, run in a session of
-  their own from the saved global placement, repeated exactly four times
-  (at 8 and at 1 thread), so the stage is to be split into two sessions;
-  not yet done, since it needs a whole run to show that the later stages
-  repeat too. A clean `make` therefore does not rebuild `backend-9`'s
-  databases bit for bit.
+- Release 1.0 is not named: the ECO level of `backend-11`'s `make
+  signoff` has still to pass, and then its `signoff run --release`.
+- The flow does not yet repeat a recorded run exactly. With placement in
+  two sessions, a second clean clone gave databases equal byte for byte to
+  `backend-11`'s from synthesis through scan, but its tree database
+  differed by one mirrored register: `optimize_mirroring` at the end of the
+  tree stage varies when it runs in the same session as that stage's
+  multithreaded steps, and repeated four times in fresh sessions from a
+  saved database (see the `backend-11` record). Moving it to a session of
+  its own, as was done for placement, is the next step; it changes the
+  frozen level's flow and needs a whole run, so it is not made. Global
+  route repeated three times from one tree database; detailed route, the
+  repair and the final stage have not been repeated.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
-  kept (in `backend-9`, one swap worth 2 ps of setup at SS).
+  kept (one swap in `backend-9` and one in `backend-11`).
+- The ECO's change list marks every net of an instance for routing again
+  once one of its pins moves to another net, so a buffer ahead of one macro
+  pin sends all the macro's nets back to the router (in `eco-4` a slew
+  buffer ahead of the write enable of two staging macros sent 1,052 nets
+  back, for 32 changes).
 - The flow's final stage reports both corners in one session, which places
-  the port budgets against one reference for both; `make final-timing`
-  (one session a mode and corner) is the flow's last report.
+  the port budgets against one reference for both (it read -3.5 ps of hold
+  at FF in `backend-11`, where sign-off reads +4.9 ps); `make
+  final-timing` (one session a mode and corner) is the flow's last report.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
-- The hand-off views of `rre_eco` in `eco-2` came from `rre`'s database
-  (the level's files were picked by `?=`, which the environment of a
-  recursive make overrode); mended in `flow/handoff.mk`, and `eco-3`'s
-  views come from its own database and extraction rules.
-- The flow's per-corner report (`make final-timing`) agrees with sign-off
-  to 0.1 ps in mode func; in mode shift its port-path hold differs by up to
-  4.1 ps, because its sessions read the kit's Liberty as installed, through
-  whose clock gates the timer passes no rising edge once `test_mode` holds
-  SE high (the flow's own checks already read a mended copy).
