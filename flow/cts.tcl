@@ -352,11 +352,8 @@ set hold_cells [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$i
 puts "cts: [llength $hold_cells] hold cells"
 
 # LEGALIZATION
+# Mirroring, the checks and the reports follow in a session of their own (flow/cts_finish.tcl): run here,
+# after the multithreaded steps above, optimize_mirroring flipped one register or not from run to run,
+# while from the saved database it repeated.
 legalize
-optimize_mirroring
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-report_stage cts
-report_corners cts
-save_stage cts
+save_stage cts_legal
