@@ -10,10 +10,12 @@ Every figure below comes from run ``backend-11``, one ``make signoff``
 from a clean checkout at ``bc52666`` that the sign-off command passes for
 ``rre`` (``SIGNOFF PASS rre: 29 passed``, and 30 with its release bars), or
 was measured on its final database, unless another run is named.
-The ECO level ``rre_eco`` passed on the database of ``backend-9``, an
-earlier run of the same flow (run ``eco-3``, ``SIGNOFF PASS rre_eco: 30
-passed``); its run on ``backend-11``'s database is not yet recorded. No
-release is named, so the views can still change.
+The ECO level ``rre_eco`` of the same run (``eco-4``) failed two checks
+about files committed from an earlier run (its changed-instance list and a
+``[frozen]`` exception), and was judged again with its release bars once
+those were committed (see that run's record). Its views come from its own
+database and the updated kit, and give ``clk`` latencies about 1% longer.
+No release is named, so the views can still change.
 
 Hand-off views
 --------------
@@ -379,11 +381,12 @@ Open items
 and without its release bars, and ``signoff/pending`` holds no row. What the
 top should know:
 
-* No release is named: the ECO level of the same ``make signoff`` has
-  still to pass.
+* No release is named: no single ``make signoff`` from a clean checkout
+  has yet passed both levels.
 * The figures rest on the SRAMs' typical-only views, as above.
-* A new ``make`` does not yet rebuild ``backend-11``'s database bit for
-  bit: the mirroring step at the end of the tree stage varied by one
-  register between two clean runs. A rebuilt database must be signed off
-  again before its views replace these.
+* At ``bc52666`` the mirroring step at the end of the tree stage varied by
+  one register between two clean runs; with that step in a session of its
+  own, two clean runs gave ``backend-11``'s databases through global route
+  byte for byte, while the later stages have not been repeated. A rebuilt
+  database must be signed off again before its views replace these.
 

@@ -165,12 +165,19 @@ second as the twin. ``optimize_mirroring`` alone, run four times in fresh
 sessions (three at 8 threads, one at 1) from that saved database, gave one
 and the same database each time. The variation therefore comes from
 mirroring in the same session as the tree stage's multithreaded steps, as
-it did in the placement stage before it was split; the cure is the same
-split, not yet made, since it changes the frozen level's flow and needs a
-whole run. The global-route stage, run three times in fresh sessions from
-this run's tree database (this run and two trials at 8 threads), gave one
-and the same database. Detailed route, repair and the final stage were not
-repeated.
+it did in the placement stage before it was split. The global-route stage,
+run three times in fresh sessions from this run's tree database (this run
+and two trials at 8 threads), gave one and the same database.
+
+The tree stage was then split the same way (``bab5b68``: the tree up to
+legalization saved as ``cts_legal.odb``, then mirroring, checks and
+reports in ``flow/cts_finish.tcl``). Two clean clones at that commit, run
+side by side (``make groute``, 8 threads), gave databases equal byte for
+byte to each other and to this run's from synthesis through global route:
+``cts_legal.odb`` equal in both, and ``cts.odb`` and ``groute.odb`` equal to
+``backend-11``'s, whose mirroring had come out as a fresh session's
+(23,205 instances).
+Detailed route, repair and the final stage were not repeated.
 
 .. figure:: backend-11-layout.png
 

@@ -225,6 +225,15 @@ OpenROAD (cells and macros).
      - 0
      - 13,865 router markers after iteration 0, 0 after iteration 4 (38 min); drc and lvs pass
      - 
+   * - ``eco-4``
+     - ``rre_eco`` in ``backend-11``'s ``make signoff``: SIGNOFF FAIL, 28 passed (frozen and rebuilt, on files committed from ``eco-3``); release run with ``eco-4``'s files at ``e6ed863``: see the record
+     - +6.1 (sign-off; -15.3 at the new capacitance before repair)
+     - 0.0
+     - +8.9 / +4.5 (sign-off; TT +11.1)
+     - 1 added by the ECO
+     - 0
+     - 0 after the incremental route of 1,052 nets (33 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -242,6 +251,7 @@ Records:
 * ``eco-3``: :doc:`2026-12-26-eco-3`
 * ``backend-10``: :doc:`2026-12-26-backend-10`
 * ``backend-11``: :doc:`2026-12-26-backend-11`
+* ``eco-4``: :doc:`2026-12-26-eco-4`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -16,16 +16,16 @@ rre,timed_endpoints,58871
 rre,wire_length_um,779496
 rre_eco,bench_packet_cycles,65
 rre_eco,bench_throughput_gbps,422.5
-rre_eco,cell_area_um2,10795.8
+rre_eco,cell_area_um2,10796.9
 rre_eco,core_area_um2,66960.7
 rre_eco,die_area_um2,69293.5
 rre_eco,excepted_endpoints,348
 rre_eco,exceptions,13
-rre_eco,hold_slack_ns,0.004011
+rre_eco,hold_slack_ns,0.004504
 rre_eco,max_delays_ns,0.9
 rre_eco,period_ns,0.909
-rre_eco,power_mw,137.305
-rre_eco,setup_slack_ns,0.001347
+rre_eco,power_mw,137.304
+rre_eco,setup_slack_ns,0.006108
 rre_eco,synth_cells,61866
 rre_eco,timed_endpoints,58871
-rre_eco,wire_length_um,779625
+rre_eco,wire_length_um,779473

@@ -15,12 +15,27 @@ clean checkout at `bc52666`: `SIGNOFF PASS rre: 29 passed` (setup +3.9 ps
 and hold +4.9 ps at the worst corners, clock pin slew 42.6 ps at TT, drc,
 lvs, gatesim and every other check passing), the project's own scripts 9 of
 9, and `signoff run --release` on the same build `SIGNOFF PASS rre: 30
-passed`. The placement stage now runs in two sessions and repeats exactly;
-the flow's own last report agrees with sign-off to 0.1 ps in both modes.
-The ECO level `rre_eco` of the same `make signoff` was still running when
-this was written; it passed before on `backend-9`'s database (run `eco-3`,
-`SIGNOFF PASS rre_eco: 30 passed`). Release 1.0 is not named until that
-level passes in this run.
+passed`. The flow's own last report agrees with sign-off to 0.1 ps in both
+modes.
+
+The ECO level `rre_eco` of that same `make signoff` (run `eco-4`: 10 banned
+instances swapped, the new wire capacitance's 19.2 ps of setup won back,
+setup +6.1 ps, hold +4.5 ps) ended `SIGNOFF FAIL rre_eco: 28 passed;
+failed: frozen, rebuilt`. Both failures concern files committed from the
+ECO of an earlier run's database: the changed-instance list, and a
+`[frozen]` exception for the one buffer that legalization moved 0.324 um
+after a resize. With `eco-4`'s list and that exception committed
+(`e6ed863`), the command with its release bars on the same build gives
+a result that had not come when this was written.
+
+**Release 1.0 is not named**: no single `make signoff` from a clean
+checkout has yet passed both levels. The flow did not repeat a run exactly,
+so each run's ECO names other instances than the list committed from the
+last. The placement and tree stages now run in two sessions each; two clean
+runs at `bab5b68` gave databases equal byte for byte to `backend-11`'s
+through global route. One `make signoff` at a commit that holds `eco-4`'s
+files, ending in `SIGNOFF PASS` at both levels, is what signs off release
+1.0 (see "What is open").
 
 ## Targets and results
 
@@ -46,7 +61,7 @@ level passes in this run.
 | Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-11` (`bc52666`) |
 | Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-11` (`bc52666`) |
 | Whole `make signoff` from a clean checkout, `rre` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 29 checks passed; own scripts 9 of 9; `signoff run --release` on the same build: SIGNOFF PASS, 30 passed | `backend-11` (`bc52666`) |
-| Whole sign-off run, ECO level `rre_eco` | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed; setup +1.3 ps, hold +4.0 ps at the new capacitance, on `backend-9`'s database; the ECO on `backend-11`'s is still running | `eco-3` (sign-off at `b2ec739`) |
+| Whole `make signoff` from a clean checkout, `rre_eco` | SIGNOFF PASS, own scripts pass | SIGNOFF FAIL: 28 passed; failed: frozen and rebuilt, on files committed from `eco-3`; with `eco-4`'s list and exception committed, `signoff run --release` on the same build: not ended when this was written; setup +6.1 ps, hold +4.5 ps at the new capacitance | `eco-4` (`bc52666`; release run at `e6ed863`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -95,19 +110,23 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.0 is not named: the ECO level of `backend-11`'s `make
-  signoff` has still to pass, and then its `signoff run --release`.
-- The flow does not yet repeat a recorded run exactly. With placement in
-  two sessions, a second clean clone gave databases equal byte for byte to
-  `backend-11`'s from synthesis through scan, but its tree database
-  differed by one mirrored register: `optimize_mirroring` at the end of the
-  tree stage varies when it runs in the same session as that stage's
-  multithreaded steps, and repeated four times in fresh sessions from a
-  saved database (see the `backend-11` record). Moving it to a session of
-  its own, as was done for placement, is the next step; it changes the
-  frozen level's flow and needs a whole run, so it is not made. Global
-  route repeated three times from one tree database; detailed route, the
-  repair and the final stage have not been repeated.
+- Release 1.0 is not named. `backend-11`'s `make signoff` (at `bc52666`)
+  passed `rre` and failed `rre_eco` on two committed files from `eco-3`
+  (its changed-instance list and an empty `[frozen]` exception list); the
+  release run of `rre_eco` was made only after `eco-4`'s were committed.
+  Next:
+  one `make signoff SIGNOFF_ARGS=--record` from a clean checkout at the
+  current commit (about 6 hours 15 minutes by `backend-11`'s times, against the
+  target of about 5 hours), then
+  `signoff run --release` on each level, and the release named at that
+  commit if both pass.
+- Repeatability: the placement stage and the tree stage each run in two
+  sessions now, since a step that ran after multithreaded steps in the same
+  session varied from run to run (repair and legalization in placement;
+  `optimize_mirroring`, one register, in the tree stage). Two clean runs at
+  `bab5b68` gave databases equal byte for byte to each other and to
+  `backend-11`'s from synthesis through global route.
+  Detailed route has not been repeated yet, nor the repair and final stages.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
   kept (one swap in `backend-9` and one in `backend-11`).
