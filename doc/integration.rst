@@ -14,7 +14,8 @@ The ECO level ``rre_eco`` of the same run (``eco-4``) failed two checks
 about files committed from an earlier run (its changed-instance list and a
 ``[frozen]`` exception), and was judged again with its release bars once
 those were committed (see that run's record). Its views come from its own
-database and the updated kit, and give ``clk`` latencies about 1% longer.
+database and the updated kit, and give ``clk`` latencies about 1.5%
+longer (324.0 to 500.5 ps at SS).
 No release is named, so the views can still change.
 
 Hand-off views

@@ -124,15 +124,33 @@ Sign-off with eco-4's files committed
 
 ``e6ed863`` commits this run's changed-instance list (the copy that ``make
 eco-changes`` makes) and lists ``rebuffer16658`` under ``[frozen]`` with its
-reason; it changes no flow script. The command with its release bars then
+reason; it changes no flow script (the tree-stage split of ``bab5b68``
+comes before it, a flow change that the sign-off command does not read).
+The command with its release bars then
 ran by hand on the same build folder (a clone at ``e6ed863`` whose
 ``build/`` links to this run's, with ``runs/signoff.csv`` as the make's
 ``--record`` left it), beside the make's own scripts of the level::
 
-   (the run had not ended when this was written)
+   SIGNOFF PASS rre_eco: 31 passed; not applicable: antenna, levels, faults
 
-The level's own scripts, run by the make after its sign-off run, had not all
-ended when this was written.
+(``rebuilt`` 2 of 2, ``frozen`` 8 of 8 with the one exception allowed,
+``record`` 17 of 17 against the figures that the make had written; every
+other check with the figures above.)
+
+The level's own scripts ran in the make after its sign-off run, and its
+verdict script printed::
+
+   rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: frozen, rebuilt; not applicable: antenna, levels, faults, record; own scripts: 7 of 7 passed
+
+(the kit-update script with its five broken kits rejected; no banned master
+among 977,857 instances of the final database, and a planted
+``AOI211x1_ASAP7_75t_SL`` rejected; 73,206 cells, 4.3% SLVT; the final
+floorplan check with its two planted wires rejected; scan shift of 16 chains
+with 0 wrong bits; every hand-off view of the level written, one session a
+corner for the Liberty views, ``clk`` latency 324.0 to 500.5 ps at SS
+against 319.2 to 493.4 ps for ``rre``.) The whole ``make signoff`` took
+6 hours 2 minutes (14:46 to 20:48), 15 minutes of it with the ECO's
+detailed route held while the release run of ``rre`` went on beside it.
 
 So the ECO level passes on ``backend-11``'s database only with files that
 were committed after the run. With the flow not repeating a run exactly,

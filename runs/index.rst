@@ -226,7 +226,7 @@ OpenROAD (cells and macros).
      - 13,865 router markers after iteration 0, 0 after iteration 4 (38 min); drc and lvs pass
      - 
    * - ``eco-4``
-     - ``rre_eco`` in ``backend-11``'s ``make signoff``: SIGNOFF FAIL, 28 passed (frozen and rebuilt, on files committed from ``eco-3``); release run with ``eco-4``'s files at ``e6ed863``: see the record
+     - ``rre_eco`` in ``backend-11``'s ``make signoff``: SIGNOFF FAIL, 28 passed (frozen and rebuilt, on files committed from ``eco-3``); release run with ``eco-4``'s files at ``e6ed863``: SIGNOFF PASS, 31 passed
      - +6.1 (sign-off; -15.3 at the new capacitance before repair)
      - 0.0
      - +8.9 / +4.5 (sign-off; TT +11.1)

@@ -26,7 +26,8 @@ ECO of an earlier run's database: the changed-instance list, and a
 `[frozen]` exception for the one buffer that legalization moved 0.324 um
 after a resize. With `eco-4`'s list and that exception committed
 (`e6ed863`), the command with its release bars on the same build gives
-a result that had not come when this was written.
+`SIGNOFF PASS rre_eco: 31 passed` (every check, its release bars
+included). The level's own scripts passed, 7 of 7.
 
 **Release 1.0 is not named**: no single `make signoff` from a clean
 checkout has yet passed both levels. The flow did not repeat a run exactly,
@@ -61,7 +62,8 @@ files, ending in `SIGNOFF PASS` at both levels, is what signs off release
 | Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-11` (`bc52666`) |
 | Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-11` (`bc52666`) |
 | Whole `make signoff` from a clean checkout, `rre` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 29 checks passed; own scripts 9 of 9; `signoff run --release` on the same build: SIGNOFF PASS, 30 passed | `backend-11` (`bc52666`) |
-| Whole `make signoff` from a clean checkout, `rre_eco` | SIGNOFF PASS, own scripts pass | SIGNOFF FAIL: 28 passed; failed: frozen and rebuilt, on files committed from `eco-3`; with `eco-4`'s list and exception committed, `signoff run --release` on the same build: not ended when this was written; setup +6.1 ps, hold +4.5 ps at the new capacitance | `eco-4` (`bc52666`; release run at `e6ed863`) |
+| Whole `make signoff` from a clean checkout, `rre_eco` | SIGNOFF PASS, own scripts pass | SIGNOFF FAIL: 28 passed; failed: frozen and rebuilt, on files committed from `eco-3`; with `eco-4`'s list and exception committed, `signoff run --release` on the same build: SIGNOFF PASS, 31 passed; setup +6.1 ps, hold +4.5 ps at the new capacitance | `eco-4` (`bc52666`; release run at `e6ed863`) |
+| Whole `make signoff` time, both levels | about 5 hours | 6 hours 2 minutes at 8 threads (15 minutes of it with the ECO's route held while a release run went on beside it) | `backend-11` (`bc52666`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -113,20 +115,21 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 - Release 1.0 is not named. `backend-11`'s `make signoff` (at `bc52666`)
   passed `rre` and failed `rre_eco` on two committed files from `eco-3`
   (its changed-instance list and an empty `[frozen]` exception list); the
-  release run of `rre_eco` was made only after `eco-4`'s were committed.
-  Next:
+  release run of `rre_eco` passed (31 passed) only with `eco-4`'s
+  committed. Next:
   one `make signoff SIGNOFF_ARGS=--record` from a clean checkout at the
-  current commit (about 6 hours 15 minutes by `backend-11`'s times, against the
-  target of about 5 hours), then
-  `signoff run --release` on each level, and the release named at that
-  commit if both pass.
+  current commit (6 hours 2 minutes in `backend-11`, 15 of them with the
+  ECO's route held, against the target of about 5 hours), then `signoff
+  run --release` on each level, and the release named at that commit if
+  both pass.
 - Repeatability: the placement stage and the tree stage each run in two
   sessions now, since a step that ran after multithreaded steps in the same
   session varied from run to run (repair and legalization in placement;
   `optimize_mirroring`, one register, in the tree stage). Two clean runs at
   `bab5b68` gave databases equal byte for byte to each other and to
   `backend-11`'s from synthesis through global route.
-  Detailed route has not been repeated yet, nor the repair and final stages.
+  Detailed route was being repeated when this was written; the repair,
+  patch, final and ECO stages have not been repeated.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
   kept (one swap in `backend-9` and one in `backend-11`).
