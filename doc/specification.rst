@@ -420,10 +420,12 @@ and ``make`` runs each in a session of its own from the saved database of
 the stage before. A step that follows multithreaded steps in the same
 session did not always repeat: in the placement stage, repair and
 legalization gave a different database from run to run until they moved
-to a session of their own (``flow/place_repair.tcl``), and in run
-``backend-11`` the mirroring at the end of the tree stage still varied by
-one register between two clean runs, while the same mirroring in a fresh
-session repeated (see that run's record).
+to a session of their own (``flow/place_repair.tcl``), and the mirroring
+at the end of the tree stage varied by one register between two clean runs
+of ``backend-11``'s commit, while the same mirroring in a fresh session
+repeated, so it too runs in a session of its own (``flow/cts_finish.tcl``).
+Two clean runs since gave ``backend-11``'s databases byte for byte through
+global route (see that run's record).
 
 Floorplan
 ---------
