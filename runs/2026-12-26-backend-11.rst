@@ -176,8 +176,11 @@ side by side (``make groute``, 8 threads), gave databases equal byte for
 byte to each other and to this run's from synthesis through global route:
 ``cts_legal.odb`` equal in both, and ``cts.odb`` and ``groute.odb`` equal to
 ``backend-11``'s, whose mirroring had come out as a fresh session's
-(23,205 instances).
-Detailed route, repair and the final stage were not repeated.
+(23,205 instances). One of the two clones was then routed on (``make
+route``, 8 threads, alone on the machine's memory): its ``route.odb`` equals
+this run's byte for byte, with the same markers after each iteration
+(13,865, 990, 546, 8, 0). The repair, patch and final stages were not
+repeated.
 
 .. figure:: backend-11-layout.png
 

@@ -34,7 +34,7 @@ checkout has yet passed both levels. The flow did not repeat a run exactly,
 so each run's ECO names other instances than the list committed from the
 last. The placement and tree stages now run in two sessions each; two clean
 runs at `bab5b68` gave databases equal byte for byte to `backend-11`'s
-through global route. One `make signoff` at a commit that holds `eco-4`'s
+through global route, and one of them through detailed route. One `make signoff` at a commit that holds `eco-4`'s
 files, ending in `SIGNOFF PASS` at both levels, is what signs off release
 1.0 (see "What is open").
 
@@ -127,9 +127,10 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   session varied from run to run (repair and legalization in placement;
   `optimize_mirroring`, one register, in the tree stage). Two clean runs at
   `bab5b68` gave databases equal byte for byte to each other and to
-  `backend-11`'s from synthesis through global route.
-  Detailed route was being repeated when this was written; the repair,
-  patch, final and ECO stages have not been repeated.
+  `backend-11`'s from synthesis through global route, and one of them,
+  routed on, gave `backend-11`'s detailed-route database byte for byte
+  (the same markers after each iteration, 13,865 to 0). The repair, patch,
+  final and ECO stages have not been repeated.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
   kept (one swap in `backend-9` and one in `backend-11`).
