@@ -234,6 +234,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 after the incremental route of 1,052 nets (33 min); drc and lvs pass
      - 
+   * - ``backend-12``
+     - ``make signoff`` of both levels from a clean checkout at ``6b0b761``: every ``rre`` database equal to ``backend-11``'s byte for byte; SIGNOFF PASS, 29 passed; with ``--release``, 30 passed
+     - +3.9 (as ``backend-11``)
+     - 0.0
+     - +6.1 / +4.9 (TT +8.5)
+     - as ``backend-11``
+     - 0
+     - as ``backend-11`` (48 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -252,6 +261,7 @@ Records:
 * ``backend-10``: :doc:`2026-12-26-backend-10`
 * ``backend-11``: :doc:`2026-12-26-backend-11`
 * ``eco-4``: :doc:`2026-12-26-eco-4`
+* ``backend-12``: :doc:`2026-12-26-backend-12`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

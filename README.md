@@ -30,13 +30,13 @@ after a resize. With `eco-4`'s list and that exception committed
 included). The level's own scripts passed, 7 of 7.
 
 **Release 1.0 is not named**: no single `make signoff` from a clean
-checkout has yet passed both levels. The flow did not repeat a run exactly,
-so each run's ECO names other instances than the list committed from the
-last. The placement and tree stages now run in two sessions each; two clean
-runs at `bab5b68` gave databases equal byte for byte to `backend-11`'s
-through global route, and one of them through detailed route. One `make signoff` at a commit that holds `eco-4`'s
-files, ending in `SIGNOFF PASS` at both levels, is what signs off release
-1.0 (see "What is open").
+checkout has yet passed both levels. Run `backend-12`, one `make signoff`
+from a clean checkout at `6b0b761` (which holds `eco-4`'s files), rebuilt
+every `rre` database of `backend-11` byte for byte and gave `SIGNOFF PASS
+rre: 29 passed`, own scripts 9 of 9, and with the release bars `SIGNOFF
+PASS rre: 30 passed`. Its ECO level (`eco-5`) had not been judged when
+this was written; its first repair round gave `eco-4`'s databases and
+changed-instance list byte for byte.
 
 ## Targets and results
 
@@ -112,25 +112,25 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.0 is not named. `backend-11`'s `make signoff` (at `bc52666`)
-  passed `rre` and failed `rre_eco` on two committed files from `eco-3`
-  (its changed-instance list and an empty `[frozen]` exception list); the
-  release run of `rre_eco` passed (31 passed) only with `eco-4`'s
-  committed. Next:
-  one `make signoff SIGNOFF_ARGS=--record` from a clean checkout at the
-  current commit (6 hours 2 minutes in `backend-11`, 15 of them with the
-  ECO's route held, against the target of about 5 hours), then `signoff
-  run --release` on each level, and the release named at that commit if
-  both pass.
+- Release 1.0 is not named. `backend-12`'s `make signoff` (at `6b0b761`)
+  passed `rre`; its ECO level `eco-5` was still running when this was
+  written. The release is named at `6b0b761` if `eco-5` ends in `SIGNOFF
+  PASS` with its own scripts passing.
 - Repeatability: the placement stage and the tree stage each run in two
   sessions now, since a step that ran after multithreaded steps in the same
   session varied from run to run (repair and legalization in placement;
-  `optimize_mirroring`, one register, in the tree stage). Two clean runs at
-  `bab5b68` gave databases equal byte for byte to each other and to
-  `backend-11`'s from synthesis through global route, and one of them,
-  routed on, gave `backend-11`'s detailed-route database byte for byte
-  (the same markers after each iteration, 13,865 to 0). The repair, patch,
-  final and ECO stages have not been repeated.
+  `optimize_mirroring`, one register, in the tree stage). `backend-12`, a
+  clean run at `6b0b761`, gave every database of `backend-11` byte for byte
+  from synthesis to the final database (the extraction and the GDS differ
+  only in the date that they carry), and the ECO's first repair round gave
+  `eco-4`'s.
+- Whole `make signoff` time: 6 hours 2 minutes in `backend-11`, against the
+  target of about 5 hours. `make signoff` builds the levels one after the
+  other, while the ECO needs only `rre`'s final database: run beside
+  `rre`'s sign-off run, with its detailed route kept apart from any sign-off
+  run for memory (up to 28.6 GB for a sign-off run, 32 GB for the route, on
+  a 47 GB machine), about an hour would go, by the stage times of
+  `backend-11`. That schedule has not been run.
 - The repair stage (`flow/fix.sh`) keeps the last routed database when a
   round leaves no net to route, so a round that only swaps flavors is not
   kept (one swap in `backend-9` and one in `backend-11`).
