@@ -425,7 +425,10 @@ at the end of the tree stage varied by one register between two clean runs
 of ``backend-11``'s commit, while the same mirroring in a fresh session
 repeated, so it too runs in a session of its own (``flow/cts_finish.tcl``).
 Two clean runs since gave ``backend-11``'s databases byte for byte through
-global route (see that run's record).
+global route (see that run's record), and ``backend-12``, a whole clean
+``make signoff``, gave every database of ``backend-11`` and of its ECO
+(``eco-4``) byte for byte, to the final ones of both levels; the extraction
+and the GDS differ only in the date that each carries.
 
 Floorplan
 ---------

@@ -44,9 +44,11 @@ compared, first 8 digits shown):
    * - ``final.odb``, ``final.v``, ``final.def``
      - ``eaaf97d8``, ``1fb5acef``, ``aea63e4e``
 
-``final.spef`` and ``final.gds`` differ only in the date that each
-carries (the extraction's ``*DATE`` line; the stream's header), and the
-layout picture is equal byte for byte. So every figure of ``backend-11``'s
+``final.spef`` and ``final.gds`` differ only in the dates that they
+carry: the extraction in its ``*DATE`` line, the rest equal; the stream
+in 198 of its library and structure date records, every other record
+equal (read record by record with a few lines of Python, by hand, not
+committed). The layout picture is equal byte for byte. So every figure of ``backend-11``'s
 record holds for this run, and is not repeated here.
 
 Times: synthesis to GDS 2 hours 42 minutes (22:39 to 01:20), against 2
