@@ -9,14 +9,14 @@ it.
 Every figure below comes from run ``backend-11``, one ``make signoff``
 from a clean checkout at ``bc52666`` that the sign-off command passes for
 ``rre`` (``SIGNOFF PASS rre: 29 passed``, and 30 with its release bars), or
-was measured on its final database, unless another run is named.
-The ECO level ``rre_eco`` of the same run (``eco-4``) failed two checks
-about files committed from an earlier run (its changed-instance list and a
-``[frozen]`` exception), and was judged again with its release bars once
-those were committed (see that run's record). Its views come from its own
-database and the updated kit, and give ``clk`` latencies about 1.5%
-longer (324.0 to 500.5 ps at SS).
-No release is named, so the views can still change.
+was measured on its final database, unless another run is named. Run
+``backend-12``, the ``make signoff`` at ``6b0b761`` that signs off release
+1.0 at both levels, rebuilt that final database byte for byte, and its ECO
+level (``eco-5``) rebuilt the ECO database of ``backend-11``'s run
+(``eco-4``) byte for byte, so the figures and views below are those of
+release 1.0. The ECO level ``rre_eco``'s views come from its own database
+and the updated kit, and give ``clk`` latencies about 1.5% longer (324.0 to
+500.5 ps at SS).
 
 Hand-off views
 --------------
@@ -378,16 +378,16 @@ figure that rests on them is an estimate. This leaves the top to check:
 Open items
 ----------
 
-``backend-11`` passes every check of the sign-off command for ``rre``, with
-and without its release bars, and ``signoff/pending`` holds no row. What the
-top should know:
+Release 1.0 (``backend-12`` at ``6b0b761``) passes every check of the
+sign-off command at both levels, and ``signoff/pending`` holds no row. The
+command with its release bars passed ``rre`` on that build (30 passed) and
+``rre_eco`` on ``eco-4``'s equal database (31 passed); it was not run on
+``backend-12``'s ECO database. What the top should know:
 
-* No release is named: no single ``make signoff`` from a clean checkout
-  has yet passed both levels.
 * The figures rest on the SRAMs' typical-only views, as above.
-* At ``bc52666`` the mirroring step at the end of the tree stage varied by
-  one register between two clean runs; with that step in a session of its
-  own, two clean runs gave ``backend-11``'s databases through global route
-  byte for byte, while the later stages have not been repeated. A rebuilt
-  database must be signed off again before its views replace these.
+* The flow repeated a run exactly at the pinned thread counts (8 for the
+  flow and sign-off, 3 for the repair sessions): ``backend-12`` against
+  ``backend-11``, once; other thread counts were not tried. A database
+  rebuilt otherwise must be signed off again before its views replace
+  these.
 

@@ -101,6 +101,11 @@ It ran from 02:25 to 03:28, judged the same figures, and its ``record``
 check compared them with ``runs/signoff.csv`` (17 of 17 passed). The ECO's
 detailed route was held for 15 minutes of it (03:13 to 03:28).
 
+The ECO level of the same make (``eco-5``, recorded apart) ended in
+``SIGNOFF PASS rre_eco: 30 passed`` with its own scripts 7 of 7, so this
+run signs off release 1.0 at ``6b0b761``. The whole make took 7 hours 5
+minutes (22:39 to 05:44).
+
 .. figure:: backend-11-layout.png
 
    The final layout of ``backend-12``, equal byte for byte to

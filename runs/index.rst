@@ -243,6 +243,15 @@ OpenROAD (cells and macros).
      - 0
      - as ``backend-11`` (48 min); drc and lvs pass
      - 
+   * - ``eco-5``
+     - ``rre_eco`` in ``backend-12``'s ``make signoff`` at ``6b0b761``: every ECO database equal to ``eco-4``'s byte for byte; SIGNOFF PASS, 30 passed; release 1.0 with ``backend-12``
+     - +6.1 (as ``eco-4``)
+     - 0.0
+     - +8.9 / +4.5 (TT +11.1)
+     - 1 added by the ECO
+     - 0
+     - 0 after the incremental route of 1,052 nets (39 min); drc and lvs pass
+     - 
 
 Records:
 
@@ -262,6 +271,7 @@ Records:
 * ``backend-11``: :doc:`2026-12-26-backend-11`
 * ``eco-4``: :doc:`2026-12-26-eco-4`
 * ``backend-12``: :doc:`2026-12-26-backend-12`
+* ``eco-5``: :doc:`2026-12-26-eco-5`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

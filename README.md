@@ -8,35 +8,36 @@ releases them in request order as READ response packets with BTH and AETH.
 A poisoned or uncorrectable chunk turns its packet into a NAK or stomps it
 and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
-![Layout of rre, run backend-11](runs/backend-11-layout.png)
+![Layout of rre, runs backend-11 and backend-12](runs/backend-11-layout.png)
 
-`rre` is **signed off** by run `backend-11`, one `make signoff` from a
-clean checkout at `bc52666`: `SIGNOFF PASS rre: 29 passed` (setup +3.9 ps
-and hold +4.9 ps at the worst corners, clock pin slew 42.6 ps at TT, drc,
-lvs, gatesim and every other check passing), the project's own scripts 9 of
-9, and `signoff run --release` on the same build `SIGNOFF PASS rre: 30
-passed`. The flow's own last report agrees with sign-off to 0.1 ps in both
-modes.
+**Release 1.0** is signed off at commit `6b0b761` by run `backend-12`, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout at that commit,
+at the pinned 8 threads:
 
-The ECO level `rre_eco` of that same `make signoff` (run `eco-4`: 10 banned
-instances swapped, the new wire capacitance's 19.2 ps of setup won back,
-setup +6.1 ps, hold +4.5 ps) ended `SIGNOFF FAIL rre_eco: 28 passed;
-failed: frozen, rebuilt`. Both failures concern files committed from the
-ECO of an earlier run's database: the changed-instance list, and a
-`[frozen]` exception for the one buffer that legalization moved 0.324 um
-after a resize. With `eco-4`'s list and that exception committed
-(`e6ed863`), the command with its release bars on the same build gives
-`SIGNOFF PASS rre_eco: 31 passed` (every check, its release bars
-included). The level's own scripts passed, 7 of 7.
+    rre: SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, levels, faults, record; own scripts: 9 of 9 passed
+    rre_eco: SIGNOFF PASS rre_eco: 30 passed; not applicable: antenna, levels, faults, record; own scripts: 7 of 7 passed
 
-**Release 1.0 is not named**: no single `make signoff` from a clean
-checkout has yet passed both levels. Run `backend-12`, one `make signoff`
-from a clean checkout at `6b0b761` (which holds `eco-4`'s files), rebuilt
-every `rre` database of `backend-11` byte for byte and gave `SIGNOFF PASS
-rre: 29 passed`, own scripts 9 of 9, and with the release bars `SIGNOFF
-PASS rre: 30 passed`. Its ECO level (`eco-5`) had not been judged when
-this was written; its first repair round gave `eco-4`'s databases and
-changed-instance list byte for byte.
+- `rre`: every database of the flow equals `backend-11`'s byte for byte
+  (the extraction and the GDS differ only in the date that they carry), so
+  `backend-11`'s figures stand: setup +3.9 ps and hold +4.9 ps at the worst
+  corners, clock pin slew 42.6 ps at TT, IR drop 2.34%, drc, lvs, gatesim
+  and every other check passing. `signoff run --release` on the same build:
+  `SIGNOFF PASS rre: 30 passed`. The flow's own last report agrees with
+  sign-off to 0.1 ps in both modes.
+- `rre_eco` (run `eco-5`): the ECO on the kit update swapped the 10 banned
+  instances of the frozen database, won back the 19.2 ps of setup that the
+  new wire capacitance cost, and ended at setup +6.1 ps and hold +4.5 ps;
+  its final database equals `eco-4`'s byte for byte, and its changed-instance
+  list the committed one. No banned master is left (own check). The command
+  with its release bars, an hour's run, was started on this build once the
+  make's sign-off run of the level had ended, and had not ended when this
+  was written; on `eco-4`'s build (the same database, with the same
+  committed sign-off files, list and record) it gave `SIGNOFF PASS
+  rre_eco: 31 passed`.
+- The hand-off views of both levels were written by the same make (see
+  `doc/integration.rst`).
+- The whole `make signoff` took 7 hours 5 minutes, over the target of about 5 hours
+  (see "What is open").
 
 ## Targets and results
 
@@ -61,9 +62,9 @@ changed-instance list byte for byte.
 | Staging read to response port | at most 7 cycles | 7, measured by the bench's own probe from the staging wrapper ports to `rsp_`; a copy with one more stage is refused at 8 (`make latency-bound`, `make latency-bound-test`) | workload, random and back-pressure runs |
 | Static IR drop | at most 2.5% | VDD 2.34%, VSS 1.46% (sign-off `ir`, 2 of 2) | `backend-11` (`bc52666`) |
 | Power | estimate 91 to 101 mW | 136.71 mW (the sign-off adds the locked macro power to the kit's placeholder SRAM views, see the specification, section Power) | `backend-11` (`bc52666`) |
-| Whole `make signoff` from a clean checkout, `rre` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 29 checks passed; own scripts 9 of 9; `signoff run --release` on the same build: SIGNOFF PASS, 30 passed | `backend-11` (`bc52666`) |
-| Whole `make signoff` from a clean checkout, `rre_eco` | SIGNOFF PASS, own scripts pass | SIGNOFF FAIL: 28 passed; failed: frozen and rebuilt, on files committed from `eco-3`; with `eco-4`'s list and exception committed, `signoff run --release` on the same build: SIGNOFF PASS, 31 passed; setup +6.1 ps, hold +4.5 ps at the new capacitance | `eco-4` (`bc52666`; release run at `e6ed863`) |
-| Whole `make signoff` time, both levels | about 5 hours | 6 hours 2 minutes at 8 threads (15 minutes of it with the ECO's route held while a release run went on beside it) | `backend-11` (`bc52666`) |
+| Whole `make signoff` from a clean checkout, `rre` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 29 checks passed; own scripts 9 of 9; `signoff run --release` on the same build: SIGNOFF PASS, 30 passed; every database equal to `backend-11`'s | `backend-12` (`6b0b761`) |
+| Whole `make signoff` from a clean checkout, `rre_eco` | SIGNOFF PASS, own scripts pass | SIGNOFF PASS: 30 checks passed (rebuilt and frozen among them, with the committed list and exception); own scripts 7 of 7, no banned master among 977,857 instances; setup +6.1 ps, hold +4.5 ps at the new capacitance; every ECO database equal to `eco-4`'s | `eco-5` (`6b0b761`) |
+| Whole `make signoff` time, both levels | about 5 hours | 7 hours 5 minutes at 8 threads in `backend-12`, with 15 minutes of the ECO's route held for a release run beside it and a stray make beside its first 30 minutes; 6 hours 2 minutes in `backend-11` | `backend-12` (`6b0b761`), `backend-11` (`bc52666`) |
 
 The runs are recorded in `runs/`. Figures that rest on the SRAM macros'
 typical-only Liberty views are estimates.
@@ -112,20 +113,10 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.0 is not named. `backend-12`'s `make signoff` (at `6b0b761`)
-  passed `rre`; its ECO level `eco-5` was still running when this was
-  written. The release is named at `6b0b761` if `eco-5` ends in `SIGNOFF
-  PASS` with its own scripts passing.
-- Repeatability: the placement stage and the tree stage each run in two
-  sessions now, since a step that ran after multithreaded steps in the same
-  session varied from run to run (repair and legalization in placement;
-  `optimize_mirroring`, one register, in the tree stage). `backend-12`, a
-  clean run at `6b0b761`, gave every database of `backend-11` byte for byte
-  from synthesis to the final database (the extraction and the GDS differ
-  only in the date that they carry), and the ECO's first repair round gave
-  `eco-4`'s.
-- Whole `make signoff` time: 6 hours 2 minutes in `backend-11`, against the
-  target of about 5 hours. `make signoff` builds the levels one after the
+- Whole `make signoff` time: 7 hours 5 minutes in `backend-12` (slower
+  detailed routes, a scratch make beside its first 30 minutes, and 15
+  minutes of the ECO's route held for a release run) and 6 hours 2 minutes
+  in `backend-11`, against the target of about 5 hours: not met. `make signoff` builds the levels one after the
   other, while the ECO needs only `rre`'s final database: run beside
   `rre`'s sign-off run, with its detailed route kept apart from any sign-off
   run for memory (up to 28.6 GB for a sign-off run, 32 GB for the route, on
