@@ -381,8 +381,7 @@ Open items
 Release 1.0 (``backend-12`` at ``6b0b761``) passes every check of the
 sign-off command at both levels, and ``signoff/pending`` holds no row. The
 command with its release bars passed ``rre`` on that build (30 passed) and
-``rre_eco`` on ``eco-4``'s equal database (31 passed); it was not run on
-``backend-12``'s ECO database. What the top should know:
+``rre_eco`` on that build too (``SIGNOFF PASS rre_eco: 31 passed; not applicable: antenna, levels, faults``). What the top should know:
 
 * The figures rest on the SRAMs' typical-only views, as above.
 * The flow repeated a run exactly at the pinned thread counts (8 for the

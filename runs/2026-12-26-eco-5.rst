@@ -71,8 +71,11 @@ at SS, as in ``eco-4``.) This is the run that signs off release 1.0 at
 
 The command with its release bars (``signoff run signoff/rre_eco.toml
 --release``) was started by hand on this build once the make's sign-off run
-had ended (05:23), beside the level's own scripts; it takes about an hour,
-and its verdict is not part of this record. On ``eco-4``'s build, whose ECO
+had ended (05:23), beside the level's own scripts; it ended at 06:24::
+
+   SIGNOFF PASS rre_eco: 31 passed; not applicable: antenna, levels, faults
+
+On ``eco-4``'s build, whose ECO
 database is equal byte for byte, with the same committed configuration,
 changed-instance list and ``runs/signoff.csv``, it gave ``SIGNOFF PASS
 rre_eco: 31 passed``.

@@ -28,12 +28,9 @@ at the pinned 8 threads:
   instances of the frozen database, won back the 19.2 ps of setup that the
   new wire capacitance cost, and ended at setup +6.1 ps and hold +4.5 ps;
   its final database equals `eco-4`'s byte for byte, and its changed-instance
-  list the committed one. No banned master is left (own check). The command
-  with its release bars, an hour's run, was started on this build once the
-  make's sign-off run of the level had ended, and had not ended when this
-  was written; on `eco-4`'s build (the same database, with the same
-  committed sign-off files, list and record) it gave `SIGNOFF PASS
-  rre_eco: 31 passed`.
+  list the committed one. No banned master is left (own check). `signoff run
+  --release` on the same build: `SIGNOFF PASS rre_eco: 31 passed; not applicable: antenna, levels, faults` (as on `eco-4`'s build, whose
+  ECO database is the same).
 - The hand-off views of both levels were written by the same make (see
   `doc/integration.rst`).
 - The whole `make signoff` took 7 hours 5 minutes, over the target of about 5 hours
