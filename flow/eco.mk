@@ -6,7 +6,8 @@ ECO_DIR := build/eco
 ECO_START ?= $(FLOW_DIR)/final.odb
 ECO_START_SPEF ?= $(FLOW_DIR)/final.spef
 # Thread counts are pinned, as for rre, so that a rebuild repeats a recorded run. The repair sessions are
-# mostly serial; the router has the machine to itself, since make signoff builds the levels one after the other.
+# mostly serial; the router runs under HEAVY_LOCK (flow/Makefile.inc), so no sign-off run shares the machine's memory
+# with it.
 ECO_THREADS := 3
 ECO_ROUTE_THREADS := 8
 ECO_SETUP := $(FLOW_SETUP) flow/corners.tcl flow/eco_setup.tcl $(KIT_UPDATE) $(CONSTRAINTS)
@@ -48,8 +49,8 @@ eco eco-route: $(ECO_DIR)/final.odb
 
 $(ECO_DIR)/route.settings: FORCE
 	@mkdir -p $(@D)
-	@echo "threads $(ECO_THREADS) $(ECO_ROUTE_THREADS) rounds $(ECO_ROUNDS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "threads $(ECO_THREADS) $(ECO_ROUTE_THREADS) rounds $(ECO_ROUNDS) end_iteration $(ECO_ROUTE_END_ITER)" > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DIR)/eco.digest: $(ECO_START) $(KIT_UPDATE) $(ECO_DIR)/route.settings $(FLOW_SETTINGS) FORCE
 	$(call eco_digest,$(ECO_START) $(ECO_DIR)/route.settings $(ECO_SETUP) $(ECO_SCRIPTS))
@@ -121,11 +122,12 @@ ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix e
 
 eco-signoff: $(FLOW_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_UPDATE)
 	@$(MAKE) --no-print-directory HANDOFF_LEVEL=rre_eco build/handoff/rre_eco/rre_pins.csv
-	@{ signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo $$? > $(ECO_DIR)/signoff.status; } \
-	  2>&1 | tee $(ECO_DIR)/signoff.out
+	@{ flock $(HEAVY_LOCK) signoff run signoff/rre_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); \
+	  echo $$? > $(ECO_DIR)/signoff.status; } 2>&1 | tee $(ECO_DIR)/signoff.out
 	@rm -f $(ECO_DIR)/scripts.failed; touch $(ECO_DIR)/scripts.failed
 	@for check in $(ECO_SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; echo $$check >> $(ECO_DIR)/scripts.failed; }; \
+	  flock $(SCRIPTS_LOCK) $(MAKE) --no-print-directory $$check \
+	    || { echo "FAIL $$check"; echo $$check >> $(ECO_DIR)/scripts.failed; }; \
 	done
 	@scripts/verdict.sh rre_eco $(ECO_DIR) "$(ECO_SIGNOFF_SCRIPTS)"
 
@@ -133,12 +135,22 @@ eco-handoff:
 	$(MAKE) --no-print-directory HANDOFF_LEVEL=rre_eco handoff
 
 # BOTH LEVELS
-# Each level is judged even when the other fails; the verdicts come last, one line a level.
+# The ECO needs only rre's final database, so once rre's inputs are built the ECO level is built and judged
+# in a make of its own beside rre's sign-off run, its lines marked [rre_eco]. Were both makes to start with
+# rre unbuilt, they would build the same stages at once, so a failed rre build leaves the levels one after
+# the other. Each level is judged even when the other fails; the verdicts come last, one line a level.
 signoff:
 	@rm -f $(addprefix $(FLOW_DIR)/,signoff.status signoff.out scripts.failed) \
 	  $(addprefix $(ECO_DIR)/,signoff.status signoff.out scripts.failed)
-	-@$(MAKE) --no-print-directory signoff-rre
-	-@$(MAKE) --no-print-directory eco-signoff
+	@mkdir -p build
+	-@if $(MAKE) --no-print-directory $(SIGNOFF_RRE_INPUTS); then \
+	  { $(MAKE) --no-print-directory eco-signoff 2>&1 | sed -u 's/^/[rre_eco] /'; } & \
+	  $(MAKE) --no-print-directory signoff-rre; \
+	  wait; \
+	else \
+	  $(MAKE) --no-print-directory signoff-rre; \
+	  $(MAKE) --no-print-directory eco-signoff; \
+	fi
 	@scripts/verdict.sh rre $(FLOW_DIR) "$(SIGNOFF_SCRIPTS)"; rre=$$?; \
 	scripts/verdict.sh rre_eco $(ECO_DIR) "$(ECO_SIGNOFF_SCRIPTS)"; eco=$$?; \
 	[ $$rre -eq 0 ] && [ $$eco -eq 0 ]

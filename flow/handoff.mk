@@ -62,6 +62,4 @@ $(HANDOFF_VIEW_SDC): $(HANDOFF_DIR)/rre_func.sdc
 $(HANDOFF_LIBERTY): $(HANDOFF_DIR)/rre_%.lib: $(HANDOFF_DIR)/rre_%.spef $(HANDOFF_VIEW_SDC) flow/setup.tcl flow/handoff_liberty.tcl
 	HANDOFF_CORNER=$* $(OPENROAD) -log $(HANDOFF_DIR)/work/liberty_$*.log flow/handoff_liberty.tcl > /dev/null
 
-# The pin order is compared with its committed copy by the sign-off run, so it is built first.
-signoff-rre: build/handoff/rre/rre_pins.csv
 SIGNOFF_SCRIPTS += handoff
