@@ -456,6 +456,14 @@ synthesis of the frozen RTL (run ``skid-1``). A later RTL change needs a
 reason from a report, a review finding or a failing test, and must keep
 this outline.
 
+The flow no longer derives the outline from the netlist. ``flow/floorplan.tcl``
+builds the die and core at the frozen figures above, which ``flow/setup.tcl``
+holds, and logs the share of the core that the cells and macros fill. A
+smaller netlist, after area recovery for example, therefore keeps every
+macro, row and pin where release 1.0 put them, and the floorplan check fails
+a database with any other die or core. From the released netlist it gave
+the floorplan database of release 1.0 byte for byte.
+
 ::
 
               desc_ (north, west end)                      err_ (north, east end)

@@ -9,7 +9,7 @@ read_constraints func
 # SCAN FLOPS
 source flow/scan.tcl
 
-# CORE SIZE
+# OUTLINE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -19,18 +19,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
 }
+set macro_area 0.0
+foreach inst [macro_instances] {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
 
-# Core sides are multiples of 2.16 um, where the row height (0.27) and the M4 pitch (0.048) meet,
-# so that macros flush with the north edge put their pins on M4 tracks.
-set grid 2.16
-set core_area [expr {($cell_area + $macro_area_um2) / $core_utilization}]
-set core_height [expr {$grid * round(sqrt($core_area / $core_aspect) / $grid)}]
-set core_width [expr {$grid * round($core_height * $core_aspect / $grid)}]
-set margin $grid
+set margin $core_margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: cells %.0f um2 + macros %.0f um2 at %.0f%% -> core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $macro_area_um2 [expr {100 * $core_utilization}] $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.0f um2 + macros %.0f um2 fill %.1f%% of the frozen core %.2f x %.2f um, die %.2f x %.2f um" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -66,9 +66,12 @@ set lcu_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 set slvt_share_max 0.35
 
 # FLOORPLAN
-set core_utilization 0.52
-set core_aspect 1.7
-set macro_area_um2 26136
+# The outline is frozen with the RTL, so that a smaller netlist moves no macro or pin. Core sides are
+# multiples of 2.16 um, where the row height (0.27) and the M4 pitch (0.048) meet, so that macros flush
+# with the north edge put their pins on M4 tracks.
+set core_width 336.96
+set core_height 198.72
+set core_margin 2.16
 set column_height 168.0
 set column_x0 70.0                     ;# west edge of column A
 set channel_width 20.0

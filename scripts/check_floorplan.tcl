@@ -30,7 +30,6 @@ proc covers {box x1 y1 x2 y2} {
 }
 
 # SETTINGS
-if {$core_utilization != 0.52} { fail "starting utilization is $core_utilization, not 0.52" }
 if {$keepout_size != 30.0} { fail "keep-out is $keepout_size um, not 30" }
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
     fail "signal routing stops at [lindex [split $signal_layers -] end], not M7"
@@ -39,6 +38,20 @@ if {$blocked_layers ne {M1 M2 M3 M4 M5 M6 M7}} { fail "keep-out blocks $blocked_
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.7) > 0.03} { fail [format "die aspect is %.3f, not 1.7" $aspect] }
+
+# OUTLINE
+# Fixed at RTL freeze, in um from the die's lower left corner
+proc outline_differs {name box frozen} {
+    set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [um $value]}]
+    foreach value $actual wanted $frozen {
+        if {round($value * $::dbu) != round($wanted * $::dbu)} {
+            fail "$name is [join $actual { }], not [join $frozen { }]"
+            return
+        }
+    }
+}
+outline_differs die $die {0 0 341.28 203.04}
+outline_differs core $core {2.16 2.16 339.12 200.88}
 
 # UTILIZATION
 # Fillers are left out, so that the final database is held to the same range as the placed one.

@@ -14,6 +14,8 @@ case $stage in
             [cell_in_keepout]='lies in the keep-out'
             [wire_on_m8]='signal net cpl_tdata\[0\] uses M8'
             [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
+            [grown_die]='die is 0.00 0.00 343.44 203.04, not 0 0 341.28 203.04'
+            [trimmed_core]='core is 2.16 2.16 339.12 200.61, not 2.16 2.16 339.12 200.88'
         )
         ;;
     final)
@@ -21,6 +23,8 @@ case $stage in
         expected=(
             [wire_on_m8]='signal net cpl_tdata\[0\] uses M8'
             [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
+            [grown_die]='die is 0.00 0.00 343.44 203.04, not 0 0 341.28 203.04'
+            [trimmed_core]='core is 2.16 2.16 339.12 200.61, not 2.16 2.16 339.12 200.88'
         )
         ;;
     *)
