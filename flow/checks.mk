@@ -1,7 +1,7 @@
 FLOW_DIR ?= build/flow
 
 .PHONY: placement-png checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test \
-	latency-bound latency-bound-test
+	latency-bound latency-bound-test scan-spares-test
 
 checks: four-state-sim cell-mix
 checks-test: four-state-sim-test cell-mix-test flow-checks-test
@@ -30,6 +30,10 @@ latency-bound-test:
 # FLOW CHECK CASES
 flow-checks-test: $(FLOW_DIR)/place.odb
 	tests/flow_checks_cases.sh
+
+# SPARE FLOPS AGAINST THE CHAIN STITCHING AND REORDER
+scan-spares-test: $(FLOW_DIR)/place.odb $(FLOW_DIR)/scan.odb
+	tests/scan_spares_cases.sh
 
 # PLACEMENT PICTURE
 placement-png: $(FLOW_DIR)/place.odb flow/placement_png.py

@@ -52,6 +52,7 @@ proc trace_chain {index} {
         if {[llength $pins] == 1} {
             if {$end ne "NULL"} { error "restitch: chain $index, net [$net getName] reaches an SI pin and [$end getName]" }
             set flop [[lindex $pins 0] getInst]
+            if {[is_spare $flop]} { error "restitch: chain $index holds [$flop getName], which has the spare prefix $::spare_prefix" }
             if {[dict exists $seen $flop]} { error "restitch: chain $index loops at [$flop getName]" }
             dict set seen $flop 1
             lappend order $flop
@@ -151,11 +152,20 @@ foreach index [lsort -integer [dict keys $expected_chains]] {
     incr chain_flops [llength $order]
     incr changes_before [leaf_changes $order]
 }
+# Spare flops stay off the chains, so a scan flop without the prefix that is on none stops the run.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr scan_flops }
+    if {![is_scan_flop $inst]} continue
+    if {[is_spare $inst]} {
+        incr spare_flops
+    } else {
+        incr scan_flops
+    }
 }
-if {$scan_flops != $chain_flops} { error "restitch: $chain_flops flops on chains, $scan_flops scan flops in the design" }
+if {$scan_flops != $chain_flops} {
+    error "restitch: $chain_flops flops on chains, $scan_flops scan flops in the design besides $spare_flops spare flops"
+}
 
 # NEW ORDER
 # Nearest neighbour from the first unit. A unit is entered at its first flop and left at its last, and a

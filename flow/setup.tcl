@@ -83,6 +83,11 @@ set pin_v_layer M5
 # SCAN
 set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# SPARES
+# Every spare cell and tie cell that flow/spares.tcl makes carries this prefix, and nothing else does.
+# The scan, floorplan and cell count scripts tell the spares from the logic by it.
+set spare_prefix spare_
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7

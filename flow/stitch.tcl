@@ -24,14 +24,25 @@ proc clock_port {net} {
     error "stitch: clock net [$net getName] reaches no clock port"
 }
 
+# A spare flop carries the spare prefix and a tied clock, and stays off the chains. Either without the
+# other stops the run, so that a spare never reaches a chain and a register never leaves one.
 set domain_flops [dict create clk {} reg_clk {}]
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set tied [expr {[tie_of [$inst findITerm CLK]] ne "NULL"}]
+    if {[is_spare $inst]} {
+        if {!$tied} { error "stitch: [$inst getName] has the spare prefix $spare_prefix but its clock is not tied" }
+        incr spare_flops
+        continue
+    }
+    if {$tied} { error "stitch: [$inst getName] has a tied clock but not the spare prefix $spare_prefix" }
     dict lappend domain_flops [clock_port [[$inst findITerm CLK] getNet]] $inst
 }
 dict for {port flops} $domain_flops {
     puts "stitch: [llength $flops] scan flops on $port"
 }
+puts "stitch: $spare_flops spare flops left off the chains"
 
 # SYNCHRONIZER PAIRS
 # A synchronizer's first stage is followed in its chain by its own second stage, so that it feeds that flop
@@ -172,7 +183,7 @@ global_connect
 # Every scan flop is on exactly one chain, and none loops back to itself.
 set stitched 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
     if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
         error "stitch: [$inst getName] is on no chain"
     }

@@ -101,3 +101,20 @@ proc macro_instances {} {
     }
     return $found
 }
+
+# SPARE CELLS
+proc is_spare {inst} {
+    return [string match $::spare_prefix* [$inst getName]]
+}
+
+# The tie cell that drives a pin's net, or NULL
+proc tie_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return NULL }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+            return [$other getInst]
+        }
+    }
+    return NULL
+}

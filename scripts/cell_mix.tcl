@@ -24,9 +24,11 @@ if {[file extension $design] eq ".odb"} {
 
 # COUNT
 # Taps, fillers and decaps have no logic and no leakage to speak of, so they are left out of both counts.
+# Spare cells and their ties serve no function until an ECO uses them, so they are counted apart.
 set cells 0
 set macros 0
 set physical 0
+set spares 0
 set flavors {L 0 R 0 SL 0}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -36,6 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {[regexp {^(CORE_SPACER|CORE_WELLTAP|CORE_ANTENNACELL|ENDCAP)} [$master getType]]} {
         incr physical
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares
         continue
     }
     incr cells
@@ -49,8 +55,8 @@ if {$cells == 0} { error "cell_mix: FAIL $design holds no standard cells" }
 # REPORT
 set slvt [dict get $flavors SL]
 set share [expr {double($slvt) / $cells}]
-puts [format "cell_mix: %s: %d cells, %.2f of the planned %d; %d macros, %d taps and fillers" \
-    $design $cells [expr {double($cells) / $planned_cells}] $planned_cells $macros $physical]
+puts [format "cell_mix: %s: %d cells, %.2f of the planned %d; %d macros, %d taps and fillers, %d spare and tie cells" \
+    $design $cells [expr {double($cells) / $planned_cells}] $planned_cells $macros $physical $spares]
 puts [format "cell_mix: LVT %d, RVT %d, SLVT %d (%.1f%% of cells, limit %.0f%%)" \
     [dict get $flavors L] [dict get $flavors R] $slvt [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 

@@ -295,14 +295,52 @@ set scan 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master]} {
+        if {[is_spare $inst]} continue
         incr scan
         if {[[$inst findITerm SE] getNet] eq "NULL"} { fail "scan enable of [$inst getName] is open" }
+        if {[tie_of [$inst findITerm CLK]] ne "NULL"} {
+            fail "flop [$inst getName] has a tied clock but not the spare prefix $spare_prefix"
+        }
     } elseif {[regexp {^DFF|^DHL|^DLL} $master] && !([regexp {^DFFASRHQN} $master] && [regexp {^u_rst_sync} [$inst getName]])} {
         # Only the reset synchronizers stay outside the chains.
         fail "flop [$inst getName] ($master) is not a scan flop"
     }
 }
 puts "scan flops $scan"
+
+# SPARES
+# Every input of a spare, a flop's clock too, is on a tie cell of its own that carries the prefix as well,
+# and no spare lies in the macro array.
+set array {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![llength $array]} { set array [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $array x1 y1 x2 y2
+    set array [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+set spare_cells 0
+set spare_flops 0
+set spare_ties 0
+foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        incr spare_ties
+        continue
+    }
+    incr spare_cells
+    if {[string match SDFH* [$master getName]]} { incr spare_flops }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        set tie [tie_of $iterm]
+        if {$tie eq "NULL" || ![is_spare $tie] || [llength [[$iterm getNet] getITerms]] != 2} {
+            fail "spare [$inst getName] input [$mterm getName] is not on a spare tie cell of its own"
+        }
+    }
+    if {[llength $array] && [overlaps [$inst getBBox] {*}$array]} { fail "spare [$inst getName] lies in the macro array" }
+}
+puts "spare cells $spare_cells ($spare_flops flops), spare tie cells $spare_ties"
 
 # VERDICT
 if {[llength $failures]} {

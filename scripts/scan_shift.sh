@@ -32,12 +32,17 @@ while read -r index length _; do
   args+=("+length$index=$length")
   total=$((total + length))
 done < "$chains"
-flops=$(grep -cE '^\s*SDFHx[0-9]_ASAP7_75t_' "$netlist")
+# Spare flops carry the prefix that make passes from flow/setup.tcl, and stay off the chains.
+prefix=${SPARE_PREFIX:?SPARE_PREFIX is not set; make passes it from flow/setup.tcl}
+all_flops=$(grep -cE '^\s*SDFHx[0-9]_ASAP7_75t_' "$netlist" || true)
+spares=$(grep -cE "^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+ $prefix" "$netlist" || true)
+flops=$((all_flops - spares))
 if [ "${#args[@]}" -ne 16 ] || [ "$total" -ne "$flops" ]; then
-  echo "scan_shift: ${#args[@]} chains of $total flops listed, $flops scan flops in $netlist"
+  echo "scan_shift: ${#args[@]} chains of $total flops listed, $flops scan flops in $netlist besides $spares spare flops"
   echo "FAIL"
   exit 1
 fi
+echo "scan_shift: $flops scan flops on 16 chains, $spares spare flops left out"
 
 # SIMULATION
 iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \

@@ -16,6 +16,8 @@ case $stage in
             [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
             [grown_die]='die is 0.00 0.00 343.44 203.04, not 0 0 341.28 203.04'
             [trimmed_core]='core is 2.16 2.16 339.12 200.61, not 2.16 2.16 339.12 200.88'
+            [spare_flop]='flop extra_flop has a tied clock but not the spare prefix spare_'
+            [prefixed_chain_flop]='spare spare_reg_ack_reg input CLK is not on a spare tie cell of its own'
         )
         ;;
     final)
@@ -25,6 +27,8 @@ case $stage in
             [wire_in_keepout]='signal net rsp_tdata\[0\] is routed in the keep-out on M4'
             [grown_die]='die is 0.00 0.00 343.44 203.04, not 0 0 341.28 203.04'
             [trimmed_core]='core is 2.16 2.16 339.12 200.61, not 2.16 2.16 339.12 200.88'
+            [spare_flop]='flop extra_flop has a tied clock but not the spare prefix spare_'
+            [prefixed_chain_flop]='spare spare_reg_ack_reg input CLK is not on a spare tie cell of its own'
         )
         ;;
     *)
@@ -54,7 +58,9 @@ fi
 for name in "${!expected[@]}"; do
     odb=$cases/$name.odb
     log=$cases/$name.log
-    if ! CASE_ODB=$build/$stage.odb CASE_OUT=$odb $openroad tests/cases/$name.tcl > $cases/$name.make.log 2>&1; then
+    # spare_flop adds a flop with tied inputs under this name, which lacks the spare prefix.
+    if ! CASE_ODB=$build/$stage.odb CASE_OUT=$odb CASE_SPARE_NAME=extra_flop $openroad tests/cases/$name.tcl \
+        > $cases/$name.make.log 2>&1; then
         echo "$name: could not build the case"
         failed=$((failed + 1))
         continue
