@@ -25,6 +25,15 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# SPARE CELLS
+# Made here, after the clock tree and the scan chains, so that neither sees them.
+source flow/spares.tcl
+set spare_state [dict create]
+foreach inst [concat $spares $ties] {
+    dict set spare_state [$inst getName] [list [[$inst getMaster] getName] [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
+}
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
@@ -52,6 +61,23 @@ puts "groute: [llength $hold_cells] hold cells"
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# The repairs must have left every spare and tie cell as it was made.
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst]} continue
+    incr spare_count
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [lmap iterm [$inst getITerms] {
+        expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
+    if {![dict exists $spare_state $name] || [dict get $spare_state $name] ne $state} {
+        error "groute: spare $name was changed by the repairs"
+    }
+}
+if {$spare_count != [dict size $spare_state]} {
+    error "groute: $spare_count spare and tie cells after the repairs, [dict size $spare_state] made"
+}
+puts "groute: $spare_count spare and tie cells unchanged by the repairs"
 
 check_placement -verbose
 global_connect
