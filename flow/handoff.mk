@@ -24,7 +24,7 @@ export HANDOFF_ODB HANDOFF_TECH_LEF HANDOFF_RCX_RULES HANDOFF_DIR HANDOFF_VIEW_S
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,rre.lef rre.v rre_pins.csv)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/,rre.lef rre.v rre_pins.csv rre_spares.csv)
 HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rre_$(corner).spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/rre_$(mode).sdc)
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/rre_$(corner).lib)
@@ -39,7 +39,7 @@ $(HANDOFF_DIR)/rre.gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# ABSTRACT, NETLIST AND PIN ORDER
+# ABSTRACT, NETLIST, PIN ORDER AND SPARE LIST
 $(HANDOFF_LAYOUT) &: $(HANDOFF_ODB) $(HANDOFF_TECH_LEF) flow/setup.tcl flow/handoff_layout.tcl
 	@mkdir -p $(HANDOFF_DIR)/work
 	$(OPENROAD) -log $(HANDOFF_DIR)/work/layout.log flow/handoff_layout.tcl > /dev/null
