@@ -53,6 +53,8 @@ database and updated kit from ``build/eco/``.
        written flat by ``write_sdc``.
    * - ``rre_pins.csv``
      - Pin order, equal to the committed ``doc/rre_pins.csv``.
+   * - ``rre_spares.csv``
+     - Spare cells and their tie cells (section Spare cells).
 
 Times are in ps and capacitances in fF, as in the PDK's Liberty.
 
@@ -351,6 +353,87 @@ are reported by the stitch step in ``build/flow/reports/scan_chains.txt``.
 A shift simulation of the final netlist (``make scan-shift``) flushed 256
 bits through every chain with no wrong bit in ``backend-11``. No ATPG pattern
 set has been generated.
+
+Spare cells
+-----------
+
+The block carries 700 spare cells for metal-only ECOs, in 50 clusters of 14
+spread over the logic regions (27 in the west region, 11 in the south strip
+and 12 in the east region), outside the macro array, its channels and the
+keep-out. The mix is derived in the specification, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Master
+     - In a cluster
+     - In all
+     - Tie cells in all
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - 150
+     - 600 (CLK, D, SE, SI)
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 100
+     - 100
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 100
+     - 200
+   * - ``NAND3x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 150
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 100
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 150
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 200
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 150
+   * - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 50
+     - 200
+   * - ``XNOR2x2_ASAP7_75t_R``
+     - 1 (three clusters of four)
+     - 38
+     - 76
+   * - ``XOR2x2_ASAP7_75t_R``
+     - 1 (every fourth cluster)
+     - 12
+     - 24
+   * - Total
+     - 14
+     - 700
+     - 1,950
+
+* Every input is held low by a ``TIELOx1_ASAP7_75t_L`` of its own beside
+  it. An ECO that uses a spare removes the ties of the inputs that it
+  connects. The outputs are open.
+* Instances are named ``spare_CC_KIND_N`` (cluster, function, number in the
+  cluster), their ties ``spare_CC_KIND_N_tie_PIN`` and the tie nets
+  ``spare_CC_KIND_N_PIN``. No other instance has the prefix ``spare_``.
+* ``make handoff`` writes the full list, with masters, places and the input
+  that each tie holds, to ``rre_spares.csv`` in the hand-off folder.
+* The spare flops are on no scan chain and in no clock tree, so the chain
+  lengths above are unchanged. The logic gates and ties carry dont_touch,
+  the flops do not.
+* The figures of this section come from the spare step run in the
+  global-route stage on release 1.0's clock tree database, which it passed
+  with no routing overflow. The other figures of these notes are those of
+  release 1.0, which has no spares.
 
 SRAM views and what the top must check
 --------------------------------------

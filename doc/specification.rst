@@ -496,8 +496,121 @@ the floorplan database of release 1.0 byte for byte.
 * The thermal sensor keep-out at the southeast corner has a hard placement
   blockage, routing blockages on M1 to M7, and no pins.
 
-Power
------
+Spare cells
+-----------
+
+We place spare cells with the base layout, so that a late logic fix can be
+made in the metal layers alone. The mix follows the cells that the logic
+uses. We counted the masters of the synthesized netlist of release 1.0
+(61,866 cells) by function. A non-inverting gate is counted with its
+inverting form (AND with NAND, OR with NOR, AO with AOI, OA with OAI),
+because an ECO builds it from that gate and an inverter. Buffers (3,818),
+clock gates, majority and tie cells are left out, which leaves 58,003
+cells. A cluster of 14 spares takes each function at its share, rounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 12 32 18
+
+   * - Function
+     - Logic cells
+     - Share
+     - Share of 14
+     - Spares in a cluster
+     - Spares in all
+   * - NAND, AND
+     - 13,417
+     - 23.1%
+     - 3.2
+     - ``NAND2x1`` 2, ``NAND3x1`` 1
+     - 150
+   * - Flops
+     - 12,878
+     - 22.2%
+     - 3.1
+     - ``SDFHx1`` 3
+     - 150
+   * - OAI, OA
+     - 8,871
+     - 15.3%
+     - 2.1
+     - ``OAI21x1``, ``OAI22x1``
+     - 100
+   * - Inverters
+     - 7,522
+     - 13.0%
+     - 1.8
+     - ``INVx1`` 2
+     - 100
+   * - AOI, AO
+     - 7,129
+     - 12.3%
+     - 1.7
+     - ``AOI21x1``, ``AOI22x1``
+     - 100
+   * - NOR, OR
+     - 4,688
+     - 8.1%
+     - 1.1
+     - ``NOR2x1``
+     - 50
+   * - XNOR, XOR
+     - 3,498
+     - 6.0%
+     - 0.8
+     - ``XNOR2x2``, or ``XOR2x2`` in every fourth cluster
+     - 38 and 12
+   * - Total
+     - 58,003
+     -
+     - 14
+     -
+     - 700
+
+* Fifty clusters give 700 spares, about 1% of the 73,000 cells of the final
+  database.
+* Within a function the spares follow the common input counts. Two-input
+  gates are 84% of the NAND and AND cells, and AO21 and AOI21 are 90% of
+  theirs. OA211 is 42% of its function, but the kit has OAI211 only in the
+  thin ``xp5`` drive that the flow bars, so the second OAI is an OAI22.
+  XNOR2 outnumbers XOR2 five to one, and an XNOR2 with an inverter serves
+  as an XOR2.
+* The gates are RVT, as synthesis maps the logic, which also leaks least.
+  The kit update bans only SLVT cells, so no spare is ever swapped by the
+  ECO of ``rre_eco``. The flops are ``SDFHx1_ASAP7_75t_L``, the master of
+  12,872 of the 12,878 flops.
+* Every input, a flop's clock too, is held low by a ``TIELOx1_ASAP7_75t_L``
+  of its own, 39 in a cluster and 1,950 in all. The tie repair of the fix
+  stage gives each load of a shared tie cell a new tie and a new net, so a
+  tie shared by a cluster would send hundreds of nets to the router.
+* The spares are made at the start of the global-route stage
+  (``flow/spares.tcl``), after the clock tree and the scan chains, so that
+  neither sees them. The clusters lie in the logic regions only: the core
+  less the bounding box of the 14 macros, which holds the channels and the
+  halos, and less the keep-out, each widened by 4 um. The centers are the
+  points of a square grid at the widest pitch that gives at least 50 of
+  them (21.2 um), thinned evenly to 50, so 27 clusters are in the west
+  region, 11 in the south strip and 12 in the east region. Each spare takes
+  the free site nearest its cluster's center, and each tie the free site
+  nearest its input pin, with the placement padding kept.
+* Every other cell is locked while the spares are legalized. On release
+  1.0's clock tree database no other cell moved and no spare moved.
+* The logic gates and ties carry dont_touch, so that no repair sizes,
+  buffers or replaces them. Without it the tie repair of the fix stage
+  (``repair_tie_fanout``) replaced all 1,950 ties, under new names. The
+  flops carry none, because a dont_touch flop stops the tree builder and the
+  repair (ODB-0370), and no timing path reaches them. The global-route
+  stage stops if its repairs changed a spare. Its repairs on release 1.0's
+  tree database, and the fix stage's tie, slew, setup and hold repairs run
+  after them on placement estimates, left every spare and tie as made.
+* All spares and ties are named ``spare_`` (``flow/setup.tcl``), and nothing
+  else is. The stitch and reorder steps leave spare flops off the chains,
+  the scan shift script leaves them out of the flop count, and the
+  floorplan check holds every spare input to a spare tie of its own. Each
+  stops on a flop with a tied clock and no prefix, and on a chain member
+  with the prefix.
+* Spares count in the power and in the placed cells, but not in the cell
+  count of the function, which ``scripts/cell_mix.tcl`` reports apart.
 
 Rails are on M1 and M2, straps on M5 and M6 cover the macros' M4 supply
 pins, and the mesh climbs to M9. The grid is fed as the NIC's bump map feeds
