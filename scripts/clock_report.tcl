@@ -44,6 +44,7 @@ foreach clock {clk reg_clk} {
 
 # LEAF SPAN
 # The Manhattan distance from the driver of each last clock net to its farthest register or SRAM clock pin.
+# Spare flops have their clocks tied, so their tie nets are left out.
 # On the routed layout of backend-8, every net whose farthest sink lay more than about 60 um from its driver
 # exceeded 55 ps of clock pin slew at TT (limit 60 ps), and none nearer did; the tree aims at 45 um.
 set span_limit_um 45.0
@@ -51,6 +52,7 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set spans {}
 set seen [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_spare $inst]} continue
     set master [$inst getMaster]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
