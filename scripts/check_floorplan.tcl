@@ -30,7 +30,6 @@ proc covers {box x1 y1 x2 y2} {
 }
 
 # SETTINGS
-if {$core_utilization != 0.52} { fail "starting utilization is $core_utilization, not 0.52" }
 if {$keepout_size != 30.0} { fail "keep-out is $keepout_size um, not 30" }
 if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
     fail "signal routing stops at [lindex [split $signal_layers -] end], not M7"
@@ -39,6 +38,20 @@ if {$blocked_layers ne {M1 M2 M3 M4 M5 M6 M7}} { fail "keep-out blocks $blocked_
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 1.7) > 0.03} { fail [format "die aspect is %.3f, not 1.7" $aspect] }
+
+# OUTLINE
+# Fixed at RTL freeze, in um from the die's lower left corner
+proc outline_differs {name box frozen} {
+    set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [um $value]}]
+    foreach value $actual wanted $frozen {
+        if {round($value * $::dbu) != round($wanted * $::dbu)} {
+            fail "$name is [join $actual { }], not [join $frozen { }]"
+            return
+        }
+    }
+}
+outline_differs die $die {0 0 341.28 203.04}
+outline_differs core $core {2.16 2.16 339.12 200.88}
 
 # UTILIZATION
 # Fillers are left out, so that the final database is held to the same range as the placed one.
@@ -282,14 +295,52 @@ set scan 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^SDFH} $master]} {
+        if {[is_spare $inst]} continue
         incr scan
         if {[[$inst findITerm SE] getNet] eq "NULL"} { fail "scan enable of [$inst getName] is open" }
+        if {[tie_of [$inst findITerm CLK]] ne "NULL"} {
+            fail "flop [$inst getName] has a tied clock but not the spare prefix $spare_prefix"
+        }
     } elseif {[regexp {^DFF|^DHL|^DLL} $master] && !([regexp {^DFFASRHQN} $master] && [regexp {^u_rst_sync} [$inst getName]])} {
         # Only the reset synchronizers stay outside the chains.
         fail "flop [$inst getName] ($master) is not a scan flop"
     }
 }
 puts "scan flops $scan"
+
+# SPARES
+# Every input of a spare, a flop's clock too, is on a tie cell of its own that carries the prefix as well,
+# and no spare lies in the macro array.
+set array {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {![llength $array]} { set array [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $array x1 y1 x2 y2
+    set array [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+set spare_cells 0
+set spare_flops 0
+set spare_ties 0
+foreach inst [$block getInsts] {
+    if {![is_spare $inst]} continue
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+        incr spare_ties
+        continue
+    }
+    incr spare_cells
+    if {[string match SDFH* [$master getName]]} { incr spare_flops }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+        set tie [tie_of $iterm]
+        if {$tie eq "NULL" || ![is_spare $tie] || [llength [[$iterm getNet] getITerms]] != 2} {
+            fail "spare [$inst getName] input [$mterm getName] is not on a spare tie cell of its own"
+        }
+    }
+    if {[llength $array] && [overlaps [$inst getBBox] {*}$array]} { fail "spare [$inst getName] lies in the macro array" }
+}
+puts "spare cells $spare_cells ($spare_flops flops), spare tie cells $spare_ties"
 
 # VERDICT
 if {[llength $failures]} {
