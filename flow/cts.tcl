@@ -112,26 +112,18 @@ foreach inst [macro_instances] {
 }
 
 # CLOCK TREE
+# Sinks are clustered by count and diameter rather than by the buffer's load limit, which gave leaves of
+# about 8 registers within 5 um. The builder's dummy loads (930 inverters in release 1.0) are left out,
+# since the balancing below does their work.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+    -dont_use_dummy_load -repair_clock_nets
 
 legalize
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners cts_tree
-
-# LATENCY BALANCING
-# The gated subtrees and the west of the register tree come out up to 120 ps ahead of the east. A scan link
-# often joins flops of two subtrees, so that spread cost a hold buffer on most links (13,318 in all). The
-# first round delays each clock gate as a whole, by as much as its latest register allows, so that the gate
-# keeps the time its enable needs. Later rounds delay single leaves until each leaf's mean arrival at the
-# slow corner is within 25 ps of the 97th percentile of the leaves.
-set balance_master BUFx4_ASAP7_75t_L
-set balance_step_ps 20.0
-set balance_window_ps 25.0
-set balance_span_max_um 30.0
-set balance_count 0
 
 proc leaf_driver {iterm} {
     foreach load [[$iterm getNet] getITerms] {
@@ -144,105 +136,81 @@ proc clock_input {inst} {
     return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
 
-proc delay_clock_pin {inst stages} {
-    global balance_master balance_count
-    set input [clock_input $inst]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        incr balance_count
-        insert_buffer -load_pins [get_pins [$inst getName]/$input] -buffer_cell $balance_master \
-            -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
-    }
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]}]
 }
 
-# A tree buffer that drives registers and other tree buffers together is delayed only for its registers:
-# delayed whole, it made the leaves below it late (up to 534 ps in one trial, 80 ps past the mean).
-proc delay_registers {driver stages} {
-    global balance_master balance_count
-    set output NULL
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isOutputSignal]} { set output $iterm }
+# Registers of each leaf buffer
+proc register_leaves {} {
+    set leaves [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} continue
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] eq "NULL"} continue
+        set driver [leaf_driver $iterm]
+        if {$driver ne "NULL"} { dict lappend leaves $driver $iterm }
     }
-    set registers {}
-    set others 0
+    return $leaves
+}
+
+# LEAF DRIVERS
+# Every tree buffer that drives registers only takes the smallest master that keeps the slew at its
+# registers within leaf_slew_max_ps at SS. All start at the smallest, and those over the limit step up
+# one size a round. The limit leaves room for the 60 ps limit at TT after routing and the kit update
+# (specification, section Clock tree).
+set leaf_masters {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_slew_max_ps 40.0
+
+set leaves [register_leaves]
+set sized {}
+dict for {driver iterms} $leaves {
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set output [$driver findITerm Y]
+    set registers_only 1
     foreach load [[$output getNet] getITerms] {
-        if {$load eq $output} continue
-        if {[[$load getMTerm] getName] eq "CLK" && ![string match ICG* [[[$load getInst] getMaster] getName]]} {
-            lassign [$load getAvgXY] found x y
-            lappend registers [list $load $x $y]
-        } else {
-            incr others
-        }
+        if {$load ne $output && ![is_register_clock $load]} { set registers_only 0 }
     }
-    if {!$others || ![llength $registers]} {
-        delay_clock_pin $driver $stages
-        return
-    }
-    # One buffer for each group of nearby registers: a BUFx4 that fed registers 85 um apart gave 80 ps
-    # of clock slew at TT on the routed layout.
-    global balance_span_max_um
-    foreach group [split_by_location $registers 1000000 $balance_span_max_um] {
-        incr balance_count
-        set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
-        insert_buffer -load_pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/CLK }] \
-            -location [list $x $y] -buffer_cell $balance_master -buffer_name clkbal_$balance_count \
-            -net_name clkbal_net_$balance_count
-        if {$stages > 1} {
-            delay_clock_pin [leaf_driver [lindex $group 0 0]] [expr {$stages - 1}]
-        }
-    }
+    if {$registers_only} { lappend sized $driver }
 }
-
-for {set round 1} {$round <= 5} {incr round} {
-    set leaf_times [dict create]
-    set gate_times [dict create]
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set name [sta::get_full_name $pin]
-        set driver [leaf_driver [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]]
-        if {$driver eq "NULL"} continue
-        set time [expr {[dict get $corners slow] * 1e12}]
-        dict lappend leaf_times $driver $time
-        set gate $driver
-        while {$gate ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
-            set gate [leaf_driver [$gate findITerm [clock_input $gate]]]
-        }
-        if {$gate ne "NULL"} { dict lappend gate_times $gate $time }
-    }
-    set means {}
-    dict for {driver times} $leaf_times {
-        lappend means [list $driver [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-    }
-    set sorted [lsort -real -index 1 $means]
-    set target [lindex $sorted [expr {int(0.97 * [llength $sorted])}] 1]
-    set before $balance_count
-    if {$round == 1} {
-        dict for {gate times} $gate_times {
-            set stages [expr {int(($target - [tcl::mathfunc::max {*}$times]) / $balance_step_ps)}]
-            if {$stages > 0} { delay_clock_pin $gate $stages }
-        }
-    } else {
-        foreach entry $means {
-            lassign $entry driver mean
-            if {$mean >= $target - $balance_window_ps} continue
-            delay_registers $driver [expr {int(($target - $balance_window_ps - $mean) / $balance_step_ps) + 1}]
-        }
-    }
-    set inserted [expr {$balance_count - $before}]
-    puts [format "balance: round %d, %d leaves, target %.1f ps, lowest %.1f ps, %d buffers" $round [llength $means] \
-        $target [lindex $sorted 0 1] $inserted]
-    if {!$inserted && $round > 1} break
+set size_index [dict create]
+foreach driver $sized {
+    dict set size_index $driver 0
+    $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_masters 0]]
+}
+for {set round 0} {$round < [llength $leaf_masters]} {incr round} {
     estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set stepped 0
+    foreach driver $sized {
+        set index [dict get $size_index $driver]
+        if {$index == [llength $leaf_masters] - 1} continue
+        set slew 0.0
+        foreach iterm [dict get $leaves $driver] {
+            set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/CLK] slew_max])}]
+        }
+        if {$slew <= $leaf_slew_max_ps} continue
+        incr index
+        dict set size_index $driver $index
+        $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_masters $index]]
+        incr stepped
+    }
+    if {!$stepped} break
 }
-
+set tally [dict create]
+foreach driver $sized { dict incr tally [[$driver getMaster] getName] }
+puts "cts: [llength $sized] leaf buffers sized: $tally"
+legalize
+estimate_parasitics -placement
 
 # SRAM CLOCKS
 # An SRAM holds its inputs for 50 ps at every corner, and its write data comes straight from registers.
 # Joined to a register's leaf, the SRAMs took about 2,500 delay buffers on those inputs. Each SRAM clock pin
 # now gets a buffer of its own, fed from the tree node that brings it about 70 ps ahead of the mean register
 # at the slow corner (about 45 ps at the fast one). Read data leaves an SRAM 218 ps after its clock, so the
-# earlier clock costs no hold there and adds setup margin.
+# earlier clock costs no hold there and adds setup margin. The buffer stands beside the tree buffer that
+# feeds it, so that the tree node carries its pin and not the wire to the macro: placed at the macro, the
+# wire slowed the registers of the node by up to 35 ps.
 set macro_advance_ps 70.0
 set macro_buffer_ps 22.0
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
@@ -253,8 +221,17 @@ proc slow_arrival {pin_name} {
     return [expr {[dict get $times clk slow] * 1e12}]
 }
 
+proc place_at_tap {buffer} {
+    set tap [leaf_driver [$buffer findITerm A]]
+    if {$tap eq "NULL"} return
+    lassign [$tap getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 set register_times {}
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     lappend register_times [expr {[dict get $corners slow] * 1e12}]
 }
 set macro_target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $macro_advance_ps}]
@@ -283,9 +260,7 @@ foreach {iterm flop} $macro_clocks {
     [$buffer findITerm A] connect $chosen
     [$buffer findITerm Y] connect $buffer_net
     $iterm connect $buffer_net
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    place_at_tap $buffer
 }
 
 legalize
@@ -317,11 +292,146 @@ for {set round 1} {$round <= 4} {incr round} {
         set parent [[$driver findITerm A] getNet]
         $buffer_input disconnect
         $buffer_input connect $parent
+        place_at_tap [$buffer_input getInst]
         incr moved
     }
     puts "cts: SRAM clock round $round, $moved buffers moved up"
     if {!$moved} break
+    legalize
 }
+
+# LATENCY BALANCING
+# The leaves are brought to the median leaf arrival at SS within balance_window_ps, and the delay that the
+# latency needs then goes into the trunk. Release 1.0 lifted every leaf to the 97th percentile instead, with
+# 1,411 buffers in the leaves, whose delay the timer derates on both sides of every path between leaves.
+# The first round delays each clock gate as a whole, as far as its latest register allows, so that the gate
+# keeps the time its enable needs; later rounds delay single leaves in 20 ps steps.
+set balance_master BUFx4_ASAP7_75t_L
+set balance_step_ps 20.0
+set balance_window_ps 20.0
+set balance_span_max_um 30.0
+set balance_count 0
+
+proc delay_clock_pin {inst stages} {
+    global balance_master balance_count
+    set input [clock_input $inst]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        incr balance_count
+        insert_buffer -load_pins [get_pins [$inst getName]/$input] -buffer_cell $balance_master \
+            -buffer_name clkbal_$balance_count -net_name clkbal_net_$balance_count
+    }
+}
+
+# A tree buffer that drives registers and other tree buffers together is delayed only for its registers:
+# delayed whole, it made the leaves below it late (up to 534 ps in one trial, 80 ps past the mean).
+proc delay_registers {driver stages} {
+    global balance_master balance_count balance_span_max_um
+    set output [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]]
+    set registers {}
+    set others 0
+    foreach load [[$output getNet] getITerms] {
+        if {$load eq $output} continue
+        if {[is_register_clock $load]} {
+            lassign [$load getAvgXY] found x y
+            lappend registers [list $load $x $y]
+        } else {
+            incr others
+        }
+    }
+    if {!$others || ![llength $registers]} {
+        delay_clock_pin $driver $stages
+        return
+    }
+    # One buffer for each group of nearby registers: a BUFx4 that fed registers 85 um apart gave 80 ps
+    # of clock slew at TT on the routed layout.
+    foreach group [split_by_location $registers 1000000 $balance_span_max_um] {
+        incr balance_count
+        set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
+        insert_buffer -load_pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/CLK }] \
+            -location [list $x $y] -buffer_cell $balance_master -buffer_name clkbal_$balance_count \
+            -net_name clkbal_net_$balance_count
+        if {$stages > 1} {
+            delay_clock_pin [leaf_driver [lindex $group 0 0]] [expr {$stages - 1}]
+        }
+    }
+}
+
+# Mean arrival at SS of each leaf driver's registers, and the registers under each clock gate
+proc leaf_times {} {
+    set leaf_times [dict create]
+    set gate_times [dict create]
+    sta::worst_slack_cmd max
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set name [sta::get_full_name $pin]
+        set driver [leaf_driver [$inst findITerm [string range $name [expr {[string last / $name] + 1}] end]]]
+        if {$driver eq "NULL"} continue
+        set time [expr {[dict get $corners slow] * 1e12}]
+        dict lappend leaf_times $driver $time
+        set gate $driver
+        while {$gate ne "NULL" && ![string match ICG* [[$gate getMaster] getName]]} {
+            set gate [leaf_driver [$gate findITerm [clock_input $gate]]]
+        }
+        if {$gate ne "NULL"} { dict lappend gate_times $gate $time }
+    }
+    return [list $leaf_times $gate_times]
+}
+
+lassign [leaf_times] leaf_times gate_times
+set means [lsort -real [lmap times [dict values $leaf_times] {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]]
+set target [lindex $means [expr {[llength $means] / 2}]]
+for {set round 1} {$round <= 5} {incr round} {
+    set before $balance_count
+    if {$round == 1} {
+        dict for {gate times} $gate_times {
+            set stages [expr {int(($target + $balance_window_ps - [tcl::mathfunc::max {*}$times]) / $balance_step_ps)}]
+            if {$stages > 0} { delay_clock_pin $gate $stages }
+        }
+    } else {
+        dict for {driver times} $leaf_times {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$mean >= $target - $balance_window_ps} continue
+            delay_registers $driver [expr {int(($target - $mean) / $balance_step_ps)}]
+        }
+    }
+    set inserted [expr {$balance_count - $before}]
+    puts [format "balance: round %d, target %.1f ps, %d buffers" $round $target $inserted]
+    if {!$inserted && $round > 1} break
+    estimate_parasitics -placement
+    lassign [leaf_times] leaf_times gate_times
+}
+
+# TRUNK
+# The top balances its clock to the block's mean register arrival (integration notes), so the tree keeps
+# release 1.0's latency: a mean of 490.6 ps at SS at this stage of backend-11, which became 476.0 ps on the
+# extracted final database. The delay goes ahead of the whole tree, where both sides of every path share it
+# and common-path pessimism removal takes it out of the derate.
+set trunk_target_ps 490.0
+set trunk_master BUFx12_ASAP7_75t_L
+set trunk_count 0
+while {$trunk_count < 12} {
+    sta::worst_slack_cmd max
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        lappend times [expr {[dict get $corners slow] * 1e12}]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean >= $trunk_target_ps - 5.0} break
+    set loads {}
+    foreach iterm [[$block findNet clk] getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+    incr trunk_count
+    insert_buffer -load_pins $loads -buffer_cell $trunk_master -buffer_name clktrunk_$trunk_count \
+        -net_name clktrunk_net_$trunk_count
+    estimate_parasitics -placement
+}
+puts [format "cts: %d balance buffers, %d trunk buffers, mean register arrival %.1f ps at SS" $balance_count \
+    $trunk_count $mean]
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -341,6 +451,18 @@ estimate_parasitics -placement
 report_corners cts_balanced
 
 # REPAIR
+# The repair would otherwise resize and swap the tree's buffers for setup (in one trial it took the whole
+# gate tree to SLVT and moved registers 60 ps earlier), so they are fixed from here on. Clock gates stay
+# free, because their enables are data that the repair buffers.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
+}
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 # The kit's delay cells are barred with the other thin cells, but one HB4xp67 holds about as long as
