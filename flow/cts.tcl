@@ -299,6 +299,7 @@ for {set round 1} {$round <= 4} {incr round} {
     if {!$moved} break
     legalize
 }
+estimate_parasitics -placement
 
 # LATENCY BALANCING
 # The leaves are brought to the median leaf arrival at SS within balance_window_ps, and the delay that the
