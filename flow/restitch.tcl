@@ -167,9 +167,35 @@ if {$scan_flops != $chain_flops} {
     error "restitch: $chain_flops flops on chains, $scan_flops scan flops in the design besides $spare_flops spare flops"
 }
 
+# LEAF ARRIVALS
+# A shift link holds at FF only if its capture flop is clocked no later than its launch flop by more than
+# the link's clock-to-output delay less the hold need, so a move to a leaf that is clocked later at FF costs
+# later_um_per_ps for each ps. On backend-11's scan database with the 1.1 tree this took the hold cells at
+# the tree from 2,610 to 2,464 and left no hold miss there (trials G2 and G1).
+set later_um_per_ps 3.0
+set leaf_fast [dict create]
+sta::worst_slack_cmd max
+set fast_times [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![is_scan_flop $inst]} continue
+    dict lappend fast_times [leaf_of $inst] [expr {[dict get $corners fast] * 1e12}]
+}
+dict for {net times} $fast_times {
+    dict set leaf_fast $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc later_cost {from to} {
+    global leaf_fast later_um_per_ps dbu
+    if {![dict exists $leaf_fast $from] || ![dict exists $leaf_fast $to]} { return 0 }
+    set later [expr {[dict get $leaf_fast $to] - [dict get $leaf_fast $from]}]
+    if {$later <= 0} { return 0 }
+    return [expr {$later * $later_um_per_ps * $dbu}]
+}
+
 # NEW ORDER
 # Nearest neighbour from the first unit. A unit is entered at its first flop and left at its last, and a
-# move costs its distance plus the penalty when the leaf changes.
+# move costs its distance plus the penalty when the leaf changes, and more when the next leaf is later.
 proc walk_units {units} {
     global leaf_penalty
     set first [lindex $units 0]
@@ -188,7 +214,7 @@ proc walk_units {units} {
         foreach entry $left {
             lassign $entry unit unit_x unit_y unit_leaf
             set cost [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
-            if {$unit_leaf ne $leaf} { set cost [expr {$cost + $leaf_penalty}] }
+            if {$unit_leaf ne $leaf} { set cost [expr {$cost + $leaf_penalty + [later_cost $leaf $unit_leaf]}] }
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $position
