@@ -85,3 +85,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.41]
 output_ns = [0.0, 0.41]
+
+# POWER
+# Release 1.1 recovers clock and hold power on the frozen outline and the same workload (136.7 in backend-11).
+[[goal]]
+figure = "power_mw"
+max = 130.0

@@ -1,0 +1,132 @@
+Clock tree trials for release 1.1
+=================================
+
+Release 1.0 spends most of its logic power in the ``clk`` tree. These
+trials looked for the cause on the tree stage alone and judged each change
+there, before any route. Every trial started from the scan database of a
+clean rebuild of release 1.0 (``r10``, commit ``6b0b761``, whose databases
+equal ``backend-11``'s byte for byte through ``final.odb``) and ran the tree
+stage at 3 threads with a copy of ``flow/cts.tcl`` whose settings could be
+varied. That copy and its statistics script are not in the repository; the
+chosen settings are in ``flow/cts.tcl`` and ``flow/restitch.tcl``, and
+``backend-13`` is the first full run with them.
+
+The power figures below are OpenROAD's ``report_power`` at SS for the clock
+group on placement estimates with the default activity. They compare the
+trials with one another and are not the sign-off figure, which is at TT on
+the workload.
+
+What the 1.0 tree is
+--------------------
+
+Rebuilt as in 1.0 (trial ``basefull``), the tree stage gives 2,175
+``BUFx12`` tree buffers, 930 dummy-load inverters that the tree builder adds
+to even out branch loads, 1,411 balancing ``BUFx4`` and 396 gate copies.
+Its leaves hold 8.5 registers on average within about 5 um, because the
+builder clusters sinks by the buffer's load limit (``CTS-0032``, at most 15
+sinks). A walk from the clock port shows six levels of single buffers
+(about 250 ps at SS) before the tree branches.
+
+The builder's own tree reaches a mean register arrival of 452.6 ps at SS.
+The 1.0 balancing then lifted every leaf to the 97th percentile of the
+leaves, and since the lifted leaves move that percentile, its target crept
+from 481.6 to 497.9 ps over five rounds (``cts.log``). The mean rose to
+487.0 ps, all of it in the leaves, where the timer derates it on both
+sides of every path between two leaves.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - Trial
+     - Change against the one before
+     - Clock group (mW)
+     - Mean / p97 / max at SS (ps)
+     - Hold cells at the tree
+     - Setup at SS after repair
+   * - ``basefull``
+     - release 1.0's tree stage
+     - 14.7
+     - 490.6 / 509.9 / 520.6
+     - 2,878
+     - -32.9
+   * - ``A``, ``B``
+     - clusters of up to 24 registers within 30 um; ``B`` also without dummy loads (tree only)
+     - 8.5 (``B``, before balancing)
+     - 449.4 / 474.3 / 498.2 (``B``)
+     - not run
+     - not run
+   * - ``L4``
+     - each leaf buffer sized to the smallest master that keeps 50 ps of slew at SS; SRAM clocks before the balancing; balance to the median within 20 ps; trunk buffers to the 1.0 mean
+     - 8.5
+     - 469.3 / 521.4 / 543.9
+     - 2,774, hold missed by 93 ps
+     - -60.0
+   * - ``F3``
+     - slew limit 40 ps; tree buffers fixed during repair
+     - 8.0 before repair
+     - 506.2 / 551.7 / 566.8 before repair
+     - stopped (RSZ-3006 on a fixed clock gate)
+     - 
+   * - ``F1``
+     - SRAM clock buffers beside their tap instead of at the macro
+     - 8.0 before repair
+     - 495.8 / 516.5 / 535.4 before repair
+     - stopped (a script edit during its run)
+     - 
+   * - ``F2``
+     - as ``F1``, late leaves given a larger driver
+     - 8.2 before repair
+     - 495.0 / 521.1 / 545.5 before repair
+     - not counted
+     - 
+   * - ``G2``
+     - as ``F1``, clock gates left free during repair
+     - 8.5
+     - 495.5 / 516.3 / 534.7
+     - 2,610, hold missed by 23 ps
+     - -27.7
+   * - ``G1``
+     - as ``G2``, scan order prefers earlier leaves
+     - 8.5
+     - about as ``G2``
+     - 2,464, hold met (+10.9 / +10.0 ps)
+     - -24.7
+
+Causes and fixes
+----------------
+
+* The leaves were small and strong. Clustering by count and diameter gave
+  1,221 leaves of 10.5 registers (span within 20.5 um at the 97th
+  percentile), and sizing each leaf buffer to its load put 965 of them on
+  ``BUFx4`` and 170 on ``BUFx6f``, with 4 left on ``BUFx12``. Without the
+  dummy loads and with the balancing to the median, the clock group fell
+  from 14.7 to about 8.5 mW, and the balancing took 268 buffers instead of
+  1,411.
+* In ``L4`` the repair resized the tree for setup: it took the gate tree to
+  SLVT and moved registers up to 60 ps earlier, which cost 60 ps of setup
+  and left hold missed by 93 ps. The tree's buffers are now fixed during
+  repair. Fixing the clock gates too stopped ``repair_design`` with
+  ``RSZ-3006`` on a gate enable (``F3``), so the gates stay free.
+* The late tail came from the SRAM clock buffers. Placed at the macro, each
+  loaded its tree node with the wire to the macro pin, and the registers of
+  those nodes came up to 35 ps late (``F3``, 97th percentile 551.7 ps).
+  Beside the tree buffer that feeds it, the same buffer left the tail at
+  516.5 ps (``F1``). Larger drivers for the late leaves made it worse
+  (``F2``), since their input load slows the parent net.
+* Scan links between leaves carried the leaves' skew. With a move to a later
+  leaf costing 3 um for each ps of difference at FF, the reorder took the
+  hold cells at the tree from 2,610 to 2,464 and hold was met (``G1``).
+
+The trunk brings the mean back to 1.0's: two ``BUFx12`` ahead of the tree
+gave a mean of 495.5 ps at SS and 302.9 ps at FF at this stage, against
+490.6 and 299.8 in ``basefull``.
+
+Not yet judged here: the clock pin slew at TT (the flow loads SS and FF
+only), the power on the workload, and anything after the tree stage. One
+SRAM (the tag table's read clock) came 40 ps ahead of the mean at SS and
+20 ps after it at FF in ``G1``, outside the 50 to 110 ps advance that the
+specification asks; ``backend-13`` shows whether it holds.
