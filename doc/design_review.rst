@@ -159,3 +159,74 @@ names the testbench run or flow run that covers the case (see
        in the intake at the moment of the clear, which the bench checks,
        and must be drained. A copy of the RTL that takes the epoch when a
        request leaves the intake fails this case.
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (clock and hold power on the frozen outline, spare
+cells) was read in the same way against release 1.0's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 29 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The hold cells of the tree stage (2,878) were added to the 3,198
+       counted at global route, but that count covers every hold cell of the
+       database, so 1.0 holds about 3,300, not 6,171. A cell target resting
+       on the double count cannot be met by the planned work.
+     - High
+     - Hold cells are counted on 1.0's final database by
+       ``scripts/hold_classes.tcl``. The targets are at most 2,000 hold cells
+       and at most 70,000 final cells, spares aside, with the cells broken
+       down by class (``scripts/cell_classes.tcl``).
+     - The before-and-after table of the 1.1 run record, by class.
+   * - P2
+     - A tied spare flop stops the chain stitching (no clock), breaks the
+       scan shift script's flop count and fails the floorplan check's rule
+       that every flop is a scan flop. A tie cell shared by a cluster is
+       split one a load by the repair, which sends hundreds of nets to the
+       route.
+     - High
+     - The spares are made at global route, after the tree and the chains.
+       The stitch, reorder, scan shift and floorplan scripts know the
+       ``spare_`` prefix, and every spare input has its own tie cell.
+     - The negative cases of ``make scan-spares-test``,
+       ``make scan-shift-test`` and ``make check-floorplan-test``, and the
+       global-route stage with spares (0 overflow, no other cell moved).
+   * - P3
+     - Skew grew from 50 to 79 ps after the tree in 1.0, and the kit-update
+       ECO, which may not touch the tree, read 5% more clock pin slew and
+       7 ps more latency. A tree at 58 ps of slew in ``rre`` fails
+       ``rre_eco``.
+     - Medium
+     - The tree is gated at the tree stage and at global route with room
+       for both: clock pin slew at most 57 ps at TT and hold cells under
+       1,600 and 1,800 (``make tree-gate``). The route waits for both gates.
+     - ``make tree-gate`` and ``make tree-gate-test``; the tree figures of
+       ``rre_eco`` beside ``rre``'s in the 1.1 run record.
+   * - P4
+     - The top balances its clock to the block's mean register arrival
+       (476.0, 357.8 and 291.1 ps). A 360 ps tree would clock the port
+       registers 116 ps early at the top, and ``rsp_tready`` to the
+       release's output registers would go from +3.9 ps to about -112 ps.
+     - Medium
+     - Release 1.1 keeps the mean within 10 ps of 1.0's at each corner, with
+       the delay in a trunk ahead of the tree.
+     - The clock report of the 1.1 final database against 1.0's
+       (``make clock-arrivals``).
+   * - P5
+     - ``flow/eco_rounds.sh`` appends a round's changes to the
+       changed-instance list and then keeps the earlier round's database
+       when the round changed no net, so the hand-off list names a swap that
+       the layout lacks while the ``[[rebuilt]]`` check passes.
+     - Medium
+     - A round of flavor swaps alone is finished without a route (database,
+       extraction, views), in the ECO and in the repair of ``rre``.
+     - ``make eco-changes-test`` (an ECO list that names a swap that the
+       database lacks must fail), and ``make eco-changes`` on every ECO.

@@ -304,67 +304,84 @@ crosses up to 210 um from the channels to the east region.
 Clock tree
 ----------
 
-The ``clk`` tree is built from ``BUFx12`` buffers with the clock wires timed
-on M5, and then balanced in our own steps:
+The ``clk`` tree is built by OpenROAD's tree builder with ``BUFx12``
+buffers and the clock wires timed on M5, and then finished in our own
+steps (``flow/cts.tcl``):
 
 * Each clock gate is split by location into copies that drive at most 32
   registers spanning at most 40 um in x and in y, so that a gate sits among
   its registers.
-* The gated subtrees are delayed as a whole, and single leaves are then
-  delayed in 20 ps steps until each leaf's mean arrival at SS is within
-  25 ps of the 97th percentile of the leaves. A tree buffer that drives
-  registers and other tree buffers together is delayed for its registers
-  only, since delaying it whole makes the leaves below it late; its
-  registers are grouped by location within 30 um, with one ``BUFx4`` placed
-  among each group.
+* Sinks are clustered by count and diameter, at most 24 registers within
+  30 um. Clustered by the buffer's load limit, as in release 1.0, the leaves
+  held 8.5 registers within about 5 um, each on a ``BUFx12``. The builder's
+  dummy loads (930 inverters in 1.0) are left out.
+* Each leaf buffer that drives registers only takes the smallest master of
+  ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx10`` and ``BUFx12`` that keeps the
+  slew at its registers within 40 ps at SS on placement estimates. In the
+  trials 965 of 1,208 leaves took ``BUFx4``.
+* The SRAM clock pins are left out of the build and then fed, each by a
+  ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
+  ahead of the mean register at SS. The buffer stands beside the tree buffer
+  that feeds it, so that the node carries one input pin and not the wire to
+  the macro.
+* The leaves are balanced to the median leaf arrival at SS within 20 ps:
+  each clock gate is first delayed as a whole, as far as its latest register
+  allows, so that its enable keeps its time, and early leaves are then
+  delayed in 20 ps steps by ``BUFx4``.
+* The delay that the latency needs goes into a trunk of ``BUFx12`` between
+  the clock port and the tree, until the mean register arrival at SS reaches
+  490 ps at this stage.
+* The tree's buffers are fixed (``dont_touch``) for the repairs that follow.
+  The clock gates stay free, since their enables are data.
+
+An SRAM needs 50 ps of input hold at every corner, and its write data comes
+straight from registers. With the SRAMs on register leaves, about 2,500
+delay buffers held those inputs. The read data leaves an SRAM 218 ps after
+its clock, so the earlier clock costs no hold there and adds the same margin
+to the read paths.
 
 Clock pin slew follows the length of the last tree net. On the routed
 database of run ``backend-8``, extracted at TT, every last net whose
 farthest register lay more than about 60 um from its driver had a pin over
-55 ps, and 35 pins exceeded the 60 ps limit (worst 96.8 ps, 100 um from its
-driver), on copies of split gates whose registers were split by count alone
-into strips across the block, and on balance buffers that fed registers up
-to 85 um apart. The tree therefore keeps every last net within 45 um of its
-driver; ``scripts/clock_report.tcl`` lists the nets beyond that at the tree
-stage and on the final database. A trial tree on ``backend-8``'s scan
-database with the span limits had 1 of 1,527 last nets beyond 45 um
-(61.8 um, a net that read 39.8 ps at TT in ``backend-8``), against 28
-beyond it in ``backend-8``'s final database.
+55 ps, and 35 pins exceeded the 60 ps limit. The clusters and the gate
+copies therefore keep every last net short, and ``scripts/clock_report.tcl``
+lists the nets beyond 45 um at the tree stage and on the final database.
 
-* The SRAM clock pins are left out of the build and then fed, each by a
-  ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
-  ahead of the mean register at SS. An SRAM needs 50 ps of input hold at every
-  corner, and its write data comes straight from registers. With the SRAMs on
-  register leaves, about 2,500 delay buffers held those inputs. The read data
-  leaves an SRAM 218 ps after its clock, so the earlier clock costs no hold
-  there and adds the same margin to the read paths.
+Latency and skew
+~~~~~~~~~~~~~~~~
 
-The targets follow from the port skew rule, under which every register on a
-port path must lie within 5% of the period (45 ps) of the mean arrival at
-every corner, and from the 60 ps limit on clock pin slew at TT.
+The top balances its clock to the block's mean register arrival, which
+release 1.0 hands off as 476.0, 357.8 and 291.1 ps at SS, TT and FF on its
+extracted final database (``backend-11``). Release 1.1 is a drop-in, so its
+mean must stay within 10 ps of those figures at each corner. A tree 116 ps
+shorter would clock the port registers that much early against a top
+balanced for 1.0 (at SS, ``rsp_tready`` to the release's output registers
+would go from +3.9 to about -112 ps). At the tree stage 1.0 read 490.6 ps at
+SS and 299.8 ps at FF on placement estimates, so the trunk aims at 490 ps
+there. The delay sits in the trunk because both sides of every
+register-to-register path share it, and common-path pessimism removal takes
+it out of the 5% derate. In the leaves, as in 1.0's balancing, it is derated
+on both sides of every path between two leaves.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The skew targets follow from three rules:
 
-   * - Figure at SS
-     - Target
-     - Trial ``ctstest`` after the tree
-   * - Mean register arrival
-     - 500 ps at most
-     - 468 ps
-   * - Register arrivals around the mean
-     - within 45 ps
-     - 440 to 507 ps (-28 / +39)
-   * - SRAM arrivals ahead of the mean
-     - 50 to 110 ps
-     - 365 to 400 ps (68 to 103 ps ahead)
+* Every register on a port path must lie within 5% of the period (45.45 ps)
+  of the mean arrival at every corner.
+* Clock pin slew must stay within 60 ps at TT on the final database. The
+  kit update may not touch the tree and read 5% more slew in ``eco-4``
+  (44.7 against 42.6 ps at TT), and routing spread the tree in 1.0 (skew 50
+  ps after the tree, 79 ps on the final database). The tree is therefore
+  gated at 57 ps at TT at the tree stage and at global route
+  (``make tree-gate``), and the leaf sizing aims at 40 ps at SS.
+* Each ps of skew between neighbouring leaves costs hold cells, most of all
+  on scan links and on paths between gated and free registers. Hold cells
+  are gated at 1,600 at the tree stage and 1,800 at global route, under the
+  2,000 of the final database.
 
-The insertion delay is about 150 ps above the 300 ps that a plain ``BUFx12``
-tree of this size reaches, because the balancing lifts every leaf to the
-97th percentile. We accept that. With the scan reorder, the SRAM clocks and
-the kit's delay cells it took the hold cells at the tree from 13,088 (run
-``backend-3``) to 3,185 (trial ``ctstest``).
+Balancing to the median within 20 ps keeps the leaves within about -20 and
++40 ps of the mean at the tree stage (trial ``G1``: 480.0 to 516.3 ps between
+the 3rd and 97th percentile, mean 495.5 ps at SS), inside the port rule with
+room for routing.
 
 Timing margins
 ~~~~~~~~~~~~~~
