@@ -200,6 +200,44 @@ for {set round 0} {$round < [llength $leaf_masters]} {incr round} {
 set tally [dict create]
 foreach driver $sized { dict incr tally [[$driver getMaster] getName] }
 puts "cts: [llength $sized] leaf buffers sized: $tally"
+
+# The builder leaves a few registers on nets that also feed tree buffers. One such register, 63 um from its
+# BUFx12, read 119 ps of slew at TT on placement estimates, so registers farther than mixed_reach_um from
+# the driver of such a net get a leaf buffer of their own, one for each group within 30 um.
+set mixed_reach_um 30.0
+set mixed_count 0
+estimate_parasitics -placement
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set buffers 0
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x0 y0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        if {![is_register_clock $iterm]} {
+            incr buffers
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $x0) + abs($y - $y0) > $mixed_reach_um * $dbu} { lappend far [list $iterm $x $y] }
+    }
+    if {!$buffers || ![llength $far]} continue
+    foreach group [split_by_location $far 1000000 30.0] {
+        incr mixed_count
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu)}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
+        insert_buffer -load_pins [lmap load $group { get_pins [[[lindex $load 0] getInst] getName]/CLK }] \
+            -location [list $x $y] -buffer_cell [lindex $leaf_masters 0] -buffer_name clkleaf_$mixed_count \
+            -net_name clkleaf_net_$mixed_count
+    }
+}
+puts "cts: $mixed_count leaf buffers for registers far out on tree nets"
 legalize
 estimate_parasitics -placement
 
@@ -208,11 +246,13 @@ estimate_parasitics -placement
 # Joined to a register's leaf, the SRAMs took about 2,500 delay buffers on those inputs. Each SRAM clock pin
 # now gets a buffer of its own, fed from the tree node that brings it about 70 ps ahead of the mean register
 # at the slow corner (about 45 ps at the fast one). Read data leaves an SRAM 218 ps after its clock, so the
-# earlier clock costs no hold there and adds setup margin. The buffer stands beside the tree buffer that
-# feeds it, so that the tree node carries its pin and not the wire to the macro: placed at the macro, the
-# wire slowed the registers of the node by up to 35 ps.
+# earlier clock costs no hold there and adds setup margin. Each SRAM clock has two buffers: one beside the
+# tree buffer that feeds it, so that the tree node carries one input pin and not the wire to the macro, and
+# one at the macro pin, so that the pin sees a short net. With the single buffer at the macro, the wire
+# slowed the registers of the node by up to 35 ps; with it at the tree node alone, the macro pins read up
+# to 341 ps of slew at TT (trial backend-13).
 set macro_advance_ps 70.0
-set macro_buffer_ps 22.0
+set macro_buffer_ps 45.0
 set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc slow_arrival {pin_name} {
@@ -259,8 +299,16 @@ foreach {iterm flop} $macro_clocks {
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $chosen
     [$buffer findITerm Y] connect $buffer_net
-    $iterm connect $buffer_net
     place_at_tap $buffer
+    set pin_buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_pin_$macro_index]
+    set pin_net [odb::dbNet_create $block macro_clock_pin_net_$macro_index]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $buffer_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    lassign [$iterm getAvgXY] found x y
+    $pin_buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $pin_buffer setPlacementStatus PLACED
 }
 
 legalize
@@ -279,11 +327,8 @@ for {set round 1} {$round <= 4} {incr round} {
     set moved 0
     foreach {iterm flop} $macro_clocks {
         if {[pin_arrival $iterm slow] < $macro_target + 10.0} continue
-        set buffer_input NULL
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isOutputSignal]} { set buffer_input [[$load getInst] findITerm A] }
-        }
-        if {$buffer_input eq "NULL"} continue
+        set pin_buffer [leaf_driver $iterm]
+        set buffer_input [[leaf_driver [$pin_buffer findITerm A]] findITerm A]
         set driver NULL
         foreach load [[$buffer_input getNet] getITerms] {
             if {[$load isOutputSignal]} { set driver [$load getInst] }
