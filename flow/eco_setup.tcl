@@ -163,11 +163,13 @@ proc same_pins {a b} {
     return 1
 }
 
-# Appends each changed instance to the list and each net on it to the nets to reroute. A net whose
-# connections changed (an added or removed cell, a pin moved to another net) is also listed among the
-# nets whose extraction no longer holds, which later sessions estimate; a net that only lost a cell to a
-# resized one keeps its extraction, which is closer than an estimate from placement. Returns the
-# instances that were added or changed footprint, which legalization may move.
+# Appends each changed instance to the list. A net is routed again only when its pins changed: it gained
+# or lost a pin (an added or removed cell, a pin moved to another net), or one of its cells moved or took a
+# master of other pin shapes. The other nets of a changed cell keep their wires, so a buffer ahead of one
+# macro pin no longer sends every net of the macro back to the router. A net that gained or lost a pin is
+# also listed among the nets whose extraction no longer holds, which later sessions estimate; a net that
+# only lost a cell to a resized one keeps its extraction, which is closer than an estimate from placement.
+# Returns the instances that were added or changed footprint, which legalization may move.
 proc record_changes {before after reason} {
     global eco_dir
     set changes [open $eco_dir/changed_instances.tsv a]
@@ -182,8 +184,9 @@ proc record_changes {before after reason} {
         }
         set now [dict get $after $name]
         if {$now eq $state} { continue }
-        set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && [same_pins [lindex $state 0] [lindex $now 0]]}]
-        if {!$kept} {
+        set same_shapes [expr {[lindex $state 0] eq [lindex $now 0] || [same_pins [lindex $state 0] [lindex $now 0]]}]
+        set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && $same_shapes}]
+        if {[lrange $now 1 2] ne [lrange $state 1 2] || !$same_shapes} {
             foreach {pin net} [concat [lindex $state 3] [lindex $now 3]] { puts $nets $net }
         }
         set old_pins [dict create {*}[lindex $state 3]]
@@ -193,7 +196,7 @@ proc record_changes {before after reason} {
             set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
             if {$old_net ne $new_net} {
                 foreach net [list $old_net $new_net] {
-                    if {$net ne ""} { puts $estimated $net }
+                    if {$net ne ""} { puts $nets $net; puts $estimated $net }
                 }
             }
         }
@@ -238,13 +241,17 @@ proc finish_eco_repair {before reason} {
     check_placement -verbose
     set placed [instance_states]
     set changes [open $::eco_dir/changed_instances.tsv a]
+    set nets [open $::eco_dir/rerouted_nets.txt a]
     foreach name $movable {
         set state [dict get $after $name]
-        if {[dict exists $before $name] && [lrange [dict get $placed $name] 1 2] ne [lrange $state 1 2]} {
+        if {[lrange [dict get $placed $name] 1 2] eq [lrange $state 1 2]} { continue }
+        foreach {pin net} [lindex $state 3] { puts $nets $net }
+        if {[dict exists $before $name]} {
             puts $changes [join [list $name [lindex $state 0] [lindex $state 0] "moved by legalization"] \t]
         }
     }
     close $changes
+    close $nets
     global_route -end_incremental
     global_connect
 }
