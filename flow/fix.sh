@@ -2,8 +2,8 @@
 # Timing repair of rre on its routed database, in rounds (make fix). Each round extracts its start, times
 # and repairs one corner a session with the ECO procedures on the installed kit (ECO_LEVEL=rre), and routes
 # the changed nets again. A later round starts from the extraction of the earlier one's route, which is
-# closer than the estimates that a round uses for the nets it changed. The rounds end when one changes
-# nothing or after FIX_ROUNDS; build/flow/fix/fix.odb is the last routed result.
+# closer than the estimates that a round uses for the nets it changed. The rounds end after a round that
+# changes no net or after FIX_ROUNDS; build/flow/fix/fix.odb is the last round's result.
 # Usage: flow/fix.sh THREADS ROUTE_THREADS ROUNDS
 set -euo pipefail
 threads=$1
@@ -32,17 +32,25 @@ for round in $(seq 1 $rounds); do
         session eco_SS_last eco_corner.tcl
     cat $dir/reports/eco_SS.txt $dir/reports/eco_TT.txt $dir/reports/eco_FF.txt $dir/reports/eco_SS_last.txt \
         | sed "s/^/fix: round $round: /"
-    changed=$(grep -vc '^#' $dir/changed_instances.tsv || true)
-    echo "fix: round $round: $((changed - 1)) changed instances, $(sort -u $dir/rerouted_nets.txt | grep -c . || true) nets to route again"
-    if [ ! -s $dir/rerouted_nets.txt ]; then
-        echo "fix: round $round changed no net; the rounds end"
+    changed=$(grep -v '^#' $dir/changed_instances.tsv | tail -n +2 | grep -c . || true)
+    nets=$(sort -u $dir/rerouted_nets.txt | grep -c . || true)
+    echo "fix: round $round: $changed changed instances, $nets nets to route again"
+    if [ $changed -eq 0 ]; then
+        echo "fix: round $round changed nothing; the rounds end"
         cp $start $fix/fix.odb
         break
     fi
+
+    # A round of flavor swaps alone changes no net: the route stage skips the detailed route and
+    # writes the round's database.
     stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
         > $dir/eco_route.out
     grep '^eco_route:' $dir/eco_route.log | sed "s/^/fix: round $round: /"
     start=$dir/fix.odb
     cp $start $fix/fix.odb
+    if [ $nets -eq 0 ]; then
+        echo "fix: round $round changed no net; the rounds end"
+        break
+    fi
 done
 cat $fix/round*/changed_instances.tsv > $fix/changed_instances.tsv
