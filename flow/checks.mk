@@ -1,10 +1,10 @@
 FLOW_DIR ?= build/flow
 
 .PHONY: placement-png checks checks-test four-state-sim four-state-sim-test cell-mix cell-mix-test flow-checks-test \
-	latency-bound latency-bound-test
+	latency-bound latency-bound-test check-changes-test
 
 checks: four-state-sim cell-mix
-checks-test: four-state-sim-test cell-mix-test flow-checks-test
+checks-test: four-state-sim-test cell-mix-test flow-checks-test check-changes-test
 
 # FOUR-STATE SIMULATION
 four-state-sim:
@@ -26,6 +26,11 @@ latency-bound:
 
 latency-bound-test:
 	tests/latency_bound_cases.sh
+
+# CHANGED-INSTANCE LIST AGAINST A DATABASE
+# The cases that need no ECO run, on the placed database.
+check-changes-test: $(FLOW_DIR)/place.odb
+	tests/check_changes_cases.sh $(FLOW_DIR)/place.odb
 
 # FLOW CHECK CASES
 flow-checks-test: $(FLOW_DIR)/place.odb

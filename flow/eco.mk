@@ -20,7 +20,7 @@ define eco_digest
 endef
 
 .PHONY: kit-update kit-update-test eco eco-route eco-gds eco-timing eco-changes eco-banned eco-banned-test \
-	eco-handoff eco-signoff eco-cell-mix eco-check-floorplan eco-scan-shift
+	eco-handoff eco-signoff eco-cell-mix eco-check-floorplan eco-scan-shift eco-check-changes eco-check-changes-test
 
 # KIT UPDATE
 kit-update: $(KIT_UPDATE)
@@ -113,11 +113,18 @@ eco-banned: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 eco-banned-test: $(ECO_DIR)/final.odb $(KIT_UPDATE)
 	tests/check_banned_cases.sh $(ECO_DIR)/final.odb
 
+# CHANGED INSTANCES AS BUILT
+eco-check-changes: $(ECO_DIR)/final.odb $(ECO_DIR)/changed_instances.tsv
+	scripts/check_changes.sh $(ECO_DIR)/final.odb $(ECO_DIR)/changed_instances.tsv
+
+eco-check-changes-test: $(ECO_DIR)/final.odb $(ECO_DIR)/changed_instances.tsv
+	tests/check_changes_cases.sh $(ECO_DIR)/final.odb $(ECO_DIR)/changed_instances.tsv
+
 # SIGN-OFF
 # The command's run on rre_eco, then the project's own checks on the ECO database; every one runs even after a
 # failure. The level's pin order is built first, since the run compares it with the committed one of rre.
-ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-cell-mix eco-check-floorplan eco-scan-shift \
-	eco-handoff
+ECO_SIGNOFF_SCRIPTS := kit-update-test eco-banned eco-banned-test eco-check-changes eco-check-changes-test eco-cell-mix \
+	eco-check-floorplan eco-scan-shift eco-handoff
 
 eco-signoff: $(FLOW_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds $(KIT_UPDATE)
 	@$(MAKE) --no-print-directory HANDOFF_LEVEL=rre_eco build/handoff/rre_eco/rre_pins.csv

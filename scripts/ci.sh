@@ -27,6 +27,7 @@ step flow make flow-checks FLOW_THREADS=8
 step floorplan make check-floorplan check-floorplan-test FLOW_THREADS=8
 step early make early-signoff FLOW_THREADS=8
 step flow-cases bash tests/flow_checks_cases.sh
+step change-list make check-changes-test
 
 grep -h "SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "$passed passed, $failed failed"
