@@ -2,7 +2,8 @@
 # The ECO of rre_eco in rounds (make eco): the rounds of flow/fix.sh, with the ECO procedures on the updated
 # kit (ECO_LEVEL=rre_eco), from rre's final database. The first round swaps the banned cells, and its route
 # stage always runs, since it also writes the fill and the views; a later round starts from the extraction
-# of the earlier one's route at the new capacitance. The rounds end when one changes no net or after ROUNDS.
+# of the earlier one's route at the new capacitance. The rounds end after a round that changes no net or
+# after ROUNDS.
 # flow/fix.sh stays as rre's final database was built with it.
 # Usage: flow/eco_rounds.sh THREADS ROUTE_THREADS ROUNDS
 set -euo pipefail
@@ -41,13 +42,24 @@ for round in $(seq 1 $rounds); do
     else
         grep -v '^#' $dir/changed_instances.tsv | tail -n +2 >> $base/changed_instances.tsv || true
     fi
-    if [ $nets -eq 0 ] && [ $round -gt 1 ]; then
-        echo "eco: round $round changed no net; the rounds end"
+    if [ $changed -eq 0 ] && [ $round -gt 1 ]; then
+        echo "eco: round $round changed nothing; the rounds end"
         break
     fi
-    stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
+
+    # ROUTE, FILL AND VIEWS
+    # A round of flavor swaps alone changes no net: the route stage then skips the detailed route but still
+    # fills and writes the views, so that the database holds every swap that the list names. The session
+    # holds a lock that a scheduler can also take around the sign-off runs, to keep their memory apart.
+    lock=${HEAVY_LOCK:-build/heavy.lock}
+    mkdir -p "$(dirname "$lock")"
+    flock "$lock" stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
         > $dir/eco_route.out
     grep '^eco_route:' $dir/eco_route.log | sed "s/^/eco: round $round: /"
     start=$dir/final.odb
     for view in odb def v spef; do cp $dir/final.$view $base/final.$view; done
+    if [ $nets -eq 0 ]; then
+        echo "eco: round $round changed no net; the rounds end"
+        break
+    fi
 done
