@@ -53,4 +53,10 @@ for round in $(seq 1 $rounds); do
         break
     fi
 done
-cat $fix/round*/changed_instances.tsv > $fix/changed_instances.tsv
+
+# One list for every round, under the first round's header
+cp $fix/round1/changed_instances.tsv $fix/changed_instances.tsv
+for round in $(seq 2 $rounds); do
+    [ -f $fix/round$round/changed_instances.tsv ] || break
+    grep -v '^#' $fix/round$round/changed_instances.tsv | tail -n +2 >> $fix/changed_instances.tsv || true
+done
