@@ -109,14 +109,25 @@ proc eco_slack {label {file ""}} {
 }
 
 # REPAIR SESSIONS
+# The incremental global route drops the wires of every net on a cell that the repair changes, also where
+# the pins stay as they were (a flavor swap). Every signal wire is detached over a repair and attached again
+# at its end, so that only the nets that eco_route.tcl clears are routed again, and a round of swaps alone
+# needs no detailed route. The wire of a net that the repair removed is destroyed.
 proc start_eco_repair {} {
-    global dont_use banned_cells signal_layers clock_layers
+    global dont_use banned_cells signal_layers clock_layers held_wires
     set_dont_use [concat $dont_use $banned_cells]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment M2-M3 0.5
     set_global_routing_layer_adjustment M4-M5 0.3
     set_global_routing_layer_adjustment M6-M7 0.1
     global_route -start_incremental
+    set held_wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        $wire detach
+        lappend held_wires [$net getName] $wire
+    }
 }
 
 # Hold is repaired with the kit's delay cells too, as at the tree and at global route: they are barred
@@ -253,5 +264,15 @@ proc finish_eco_repair {before reason} {
     close $changes
     close $nets
     global_route -end_incremental
+    set block [ord::get_db_block]
+    foreach {name wire} $::held_wires {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            $wire attach $net
+        } else {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set ::held_wires {}
     global_connect
 }
