@@ -21,6 +21,15 @@ foreach name $names {
 }
 puts "eco_route: wires of $removed nets removed"
 
+# A net without wires for another reason (a net that the repair added) is routed as well, and the route is
+# skipped only when every net has its wires.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { incr unrouted }
+}
+puts "eco_route: $unrouted nets without wires"
+
 # DETAILED ROUTE
 # ECO_ROUTE_END_ITER stops the router after that many iterations, as ROUTE_END_ITER does for rre.
 set end_args {}
@@ -28,14 +37,13 @@ if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""}
     set end_args [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
     puts "eco_route: stopping after $::env(ECO_ROUTE_END_ITER) iterations"
 }
-# With no net changed, the routed wires stand as they are.
-if {[llength $names]} {
+if {$unrouted} {
     set start [clock seconds]
     detailed_route -output_drc $eco_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_args
     puts "eco_route: detailed route took [expr {([clock seconds] - $start) / 60}] min"
 } else {
     file delete $eco_dir/reports/route_drc.rpt
-    puts "eco_route: no net changed, detailed route skipped"
+    puts "eco_route: every net has its wires, detailed route skipped"
 }
 
 set violations 0
