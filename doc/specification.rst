@@ -389,6 +389,17 @@ hold by 24 ps, and the estimates that a round uses for the nets it changes
 were off by 20 ps on the enable of the staging write gate, so one round is
 not enough.
 
+A round routes again only the nets whose pins changed: a net that gained or
+lost a pin, and every net of a cell that moved or took a master of other pin
+shapes. The incremental global route drops the wires of every net on a
+changed cell, also for a flavor swap, so each repair detaches the wires for
+its duration and attaches them again at its end. A round whose only changes
+are flavor swaps therefore leaves every net routed: its route stage skips
+the detailed route and writes the round's database, and the rounds end.
+The ECO's rounds do the same and still write the fill and the views, and
+``scripts/check_changes.sh`` holds the ECO's database to its
+changed-instance list.
+
 A split clock gate is clocked near the root of its gated subtree, about
 250 ps ahead of the registers that launch its enable. The staging write
 gate's enable comes through some 600 ps of logic, so four of its split
@@ -404,7 +415,8 @@ through the repair's second round. The hold patch (``make patch``) then puts
 a delay cell right ahead of each endpoint that still misses hold, with the
 repair's margin, on the repaired route's own extraction, and routes the
 changed nets again. The flow's last timing report is ``make final-timing``,
-one session a mode and corner on the final database and its extraction. It
+one session a mode and corner on the final database and its extraction; the
+final stage prints its func figures at SS and FF from the same sessions. It
 reads the flop libraries through a copy whose clock gates keep their rising
 edge once ``test_mode`` holds SE high (``mended_liberty`` in
 ``flow/util.tcl``; read as installed, the timer passes no rising edge

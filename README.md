@@ -93,7 +93,7 @@ package).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs `signoff run` on lock, design, bench, coverage and mutants, then the flow through placement with its checks, the floorplan check and its negative cases, and `signoff run --early` on the placed database |
+| `make ci` | The test command. Runs `signoff run` on lock, design, bench, coverage and mutants, then the flow through placement with its checks, the floorplan check and its negative cases, the cases of the changed-instance check, and `signoff run --early` on the placed database |
 | `make sim` | The bench runs alone, with a verdict line for each |
 | `make model` | Both Murphi models and their counterexample variants (outside CI) |
 | `make place`, `make groute` | The flow up to a stage, each stage saved as a database in `build/flow/` |
@@ -119,17 +119,15 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   run for memory (up to 28.6 GB for a sign-off run, 32 GB for the route, on
   a 47 GB machine), about an hour would go, by the stage times of
   `backend-11`. That schedule has not been run.
-- The repair stage (`flow/fix.sh`) keeps the last routed database when a
-  round leaves no net to route, so a round that only swaps flavors is not
-  kept (one swap in `backend-9` and one in `backend-11`).
-- The ECO's change list marks every net of an instance for routing again
-  once one of its pins moves to another net, so a buffer ahead of one macro
-  pin sends all the macro's nets back to the router (in `eco-4` a slew
-  buffer ahead of the write enable of two staging macros sent 1,052 nets
-  back, for 32 changes).
-- The flow's final stage reports both corners in one session, which places
-  the port budgets against one reference for both (it read -3.5 ps of hold
-  at FF in `backend-11`, where sign-off reads +4.9 ps); `make
-  final-timing` (one session a mode and corner) is the flow's last report.
+- The repair and ECO rounds were changed after release 1.0: a round routes
+  again only the nets whose pins changed, the wires of the other nets are
+  kept over the incremental global route, a round of flavor swaps alone is
+  kept without a detailed route, and the final stage times SS and FF one
+  session a corner. On copies of release 1.0's databases the first ECO
+  round lists 12 nets to route again instead of 1,052, and the first repair
+  round 308 instead of 632, with the same changed instances. No detailed
+  route and no whole `make signoff` has been run with these changes, so the
+  rebuilt databases of both levels, which will differ from release 1.0's,
+  are not yet signed off.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
