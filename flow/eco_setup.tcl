@@ -109,14 +109,25 @@ proc eco_slack {label {file ""}} {
 }
 
 # REPAIR SESSIONS
+# The incremental global route drops the wires of every net on a cell that the repair changes, also where
+# the pins stay as they were (a flavor swap). Every signal wire is detached over a repair and attached again
+# at its end, so that only the nets that eco_route.tcl clears are routed again, and a round of swaps alone
+# needs no detailed route. The wire of a net that the repair removed is destroyed.
 proc start_eco_repair {} {
-    global dont_use banned_cells signal_layers clock_layers
+    global dont_use banned_cells signal_layers clock_layers held_wires
     set_dont_use [concat $dont_use $banned_cells]
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment M2-M3 0.5
     set_global_routing_layer_adjustment M4-M5 0.3
     set_global_routing_layer_adjustment M6-M7 0.1
     global_route -start_incremental
+    set held_wires {}
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        $wire detach
+        lappend held_wires [$net getName] $wire
+    }
 }
 
 # Hold is repaired with the kit's delay cells too, as at the tree and at global route: they are barred
@@ -163,11 +174,13 @@ proc same_pins {a b} {
     return 1
 }
 
-# Appends each changed instance to the list and each net on it to the nets to reroute. A net whose
-# connections changed (an added or removed cell, a pin moved to another net) is also listed among the
-# nets whose extraction no longer holds, which later sessions estimate; a net that only lost a cell to a
-# resized one keeps its extraction, which is closer than an estimate from placement. Returns the
-# instances that were added or changed footprint, which legalization may move.
+# Appends each changed instance to the list. A net is routed again only when its pins changed: it gained
+# or lost a pin (an added or removed cell, a pin moved to another net), or one of its cells moved or took a
+# master of other pin shapes. The other nets of a changed cell keep their wires, so a buffer ahead of one
+# macro pin no longer sends every net of the macro back to the router. A net that gained or lost a pin is
+# also listed among the nets whose extraction no longer holds, which later sessions estimate; a net that
+# only lost a cell to a resized one keeps its extraction, which is closer than an estimate from placement.
+# Returns the instances that were added or changed footprint, which legalization may move.
 proc record_changes {before after reason} {
     global eco_dir
     set changes [open $eco_dir/changed_instances.tsv a]
@@ -182,8 +195,9 @@ proc record_changes {before after reason} {
         }
         set now [dict get $after $name]
         if {$now eq $state} { continue }
-        set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && [same_pins [lindex $state 0] [lindex $now 0]]}]
-        if {!$kept} {
+        set same_shapes [expr {[lindex $state 0] eq [lindex $now 0] || [same_pins [lindex $state 0] [lindex $now 0]]}]
+        set kept [expr {[lrange $now 1 end] eq [lrange $state 1 end] && $same_shapes}]
+        if {[lrange $now 1 2] ne [lrange $state 1 2] || !$same_shapes} {
             foreach {pin net} [concat [lindex $state 3] [lindex $now 3]] { puts $nets $net }
         }
         set old_pins [dict create {*}[lindex $state 3]]
@@ -193,7 +207,7 @@ proc record_changes {before after reason} {
             set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
             if {$old_net ne $new_net} {
                 foreach net [list $old_net $new_net] {
-                    if {$net ne ""} { puts $estimated $net }
+                    if {$net ne ""} { puts $nets $net; puts $estimated $net }
                 }
             }
         }
@@ -238,13 +252,27 @@ proc finish_eco_repair {before reason} {
     check_placement -verbose
     set placed [instance_states]
     set changes [open $::eco_dir/changed_instances.tsv a]
+    set nets [open $::eco_dir/rerouted_nets.txt a]
     foreach name $movable {
         set state [dict get $after $name]
-        if {[dict exists $before $name] && [lrange [dict get $placed $name] 1 2] ne [lrange $state 1 2]} {
+        if {[lrange [dict get $placed $name] 1 2] eq [lrange $state 1 2]} { continue }
+        foreach {pin net} [lindex $state 3] { puts $nets $net }
+        if {[dict exists $before $name]} {
             puts $changes [join [list $name [lindex $state 0] [lindex $state 0] "moved by legalization"] \t]
         }
     }
     close $changes
+    close $nets
     global_route -end_incremental
+    set block [ord::get_db_block]
+    foreach {name wire} $::held_wires {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            $wire attach $net
+        } else {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set ::held_wires {}
     global_connect
 }
