@@ -19,6 +19,9 @@ include flow/Makefile.inc
 # OWN CHECKS
 include flow/checks.mk
 
+# MEASUREMENTS
+include flow/measure.mk
+
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
