@@ -1,7 +1,7 @@
 FLOW_DIR ?= build/flow
 
 .PHONY: measure cell-classes cell-classes-test hold-classes hold-classes-test clock-arrivals clock-arrivals-test \
-	power-groups power-groups-test
+	power-signoff power-groups power-groups-test
 
 # The measurements read a database that is already built and never start the flow for it, so that they run
 # as well on a copied database. MEASURE_STAGE names it: final, or an earlier stage such as groute or cts.
@@ -39,3 +39,18 @@ clock-arrivals:
 
 clock-arrivals-test:
 	tests/clock_arrivals_cases.sh $(MEASURE_STAGE)
+
+# POWER BY CLASS
+# The sign-off figure is broken down from the table of the command's own power check, which a whole sign-off
+# run leaves in build/signoff/rre and power-signoff writes alone (about 8 minutes). The check judges the
+# database that signoff/rre.toml names, so MEASURE_STAGE must be that one (final); any other fails the join.
+POWER_RUN ?= build/signoff/rre
+
+power-signoff:
+	signoff run signoff/rre.toml --only power --out $(POWER_RUN) -j $(MEASURE_THREADS)
+
+power-groups: cell-classes
+	scripts/power_groups.sh $(MEASURE_STAGE) $(POWER_RUN)
+
+power-groups-test:
+	tests/power_groups_cases.sh $(MEASURE_STAGE) $(POWER_RUN)
