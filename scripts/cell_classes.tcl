@@ -57,6 +57,7 @@ proc instance_class {inst} {
 
     if {[string match SDF* $cell] && $from_synthesis} { return [list "scan flops" $cell] }
     if {[regexp {^(DFF|ASYNC_DFF)} $cell] && $from_synthesis} { return [list "flops without scan" $cell] }
+    # A split gate keeps its own name for its first group of registers, so only the later copies are gate copies.
     if {[string match ICG* $cell]} {
         if {[regexp {_split\d+$} $name]} { return [list "gate copies" $cell] }
         if {$from_synthesis} { return [list "clock gates" $cell] }
@@ -154,9 +155,8 @@ file rename -force $reports/cell_classes_${stage}_instances.tsv.[pid] $reports/c
 # The cell count of the project's records (scripts/cell_mix.tcl) leaves out macros, taps and fill, and
 # counts tie cells, so the same total is given here.
 set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock tree buffers" "clock dummy loads"
-    "balance buffers"
-    "SRAM clock buffers" "gate delay buffers" "hold cells" "repair buffers" "port buffers" "tie cells" "spare cells"
-    macros taps "fill and decap"}
+    "balance buffers" "SRAM clock buffers" "gate delay buffers" "hold cells" "repair buffers" "port buffers" "tie cells"
+    "spare cells" macros taps "fill and decap"}
 set uncounted {macros taps "fill and decap"}
 set class_totals [dict create]
 dict for {key count} $counts {
