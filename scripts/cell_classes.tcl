@@ -65,9 +65,10 @@ proc instance_class {inst} {
     }
 
     if {[regexp {^clkbal_\d+$} $name]} { return [list "balance buffers" $cell] }
-    if {[regexp {^macro_clock_\d+$} $name]} { return [list "SRAM clock buffers" $cell] }
+    if {[regexp {^macro_clock_(pin_)?\d+$} $name]} { return [list "SRAM clock buffers" $cell] }
+    if {[regexp {^clktrunk_\d+$} $name]} { return [list "clock trunk buffers" $cell] }
     if {[regexp {^gate_skew_\d+$} $name]} { return [list "gate delay buffers" $cell] }
-    if {[regexp {^(clkbuf|delaybuf)_} $name]} { return [list "clock tree buffers" $cell] }
+    if {[regexp {^(clkbuf|delaybuf|clkleaf)_} $name]} { return [list "clock tree buffers" $cell] }
     if {[regexp {^clkload\d+$} $name]} { return [list "clock dummy loads" $cell] }
 
     if {[regexp {^hold_patch_\d+$} $name]} { return [list "hold cells" "patch $cell"] }
@@ -121,7 +122,7 @@ proc tree_level {inst} {
         if {$inst eq "NULL"} { error "cell_classes: FAIL clock net [$net getName] has no driver" }
         if {[dict exists $seen $inst]} { error "cell_classes: FAIL clock path loops at [$inst getName]" }
         dict set seen $inst 1
-        if {[regexp {^(clkbuf|delaybuf)_} [$inst getName]]} { incr level }
+        if {[regexp {^(clkbuf|delaybuf|clkleaf)_} [$inst getName]]} { incr level }
     }
 }
 
@@ -154,7 +155,7 @@ file rename -force $reports/cell_classes_${stage}_instances.tsv.[pid] $reports/c
 # REPORT
 # The cell count of the project's records (scripts/cell_mix.tcl) leaves out macros, taps and fill, and
 # counts tie cells, so the same total is given here.
-set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock tree buffers" "clock dummy loads"
+set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock trunk buffers" "clock tree buffers" "clock dummy loads"
     "balance buffers" "SRAM clock buffers" "gate delay buffers" "hold cells" "repair buffers" "port buffers" "tie cells"
     "spare cells" macros taps "fill and decap"}
 set uncounted {macros taps "fill and decap"}

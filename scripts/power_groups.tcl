@@ -88,7 +88,7 @@ dict for {name found} $classes {
 if {$missing} { error "power_groups: FAIL $missing instances of $classes_file have no power in $instances_file, the first $first" }
 
 # REPORT
-set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock tree buffers" "clock dummy loads"
+set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock trunk buffers" "clock tree buffers" "clock dummy loads"
     "balance buffers" "SRAM clock buffers" "gate delay buffers" "hold cells" "repair buffers" "port buffers" "tie cells"
     "spare cells" macros taps "fill and decap"}
 set report [open $report_file w]
