@@ -1,7 +1,7 @@
 FLOW_DIR ?= build/flow
 
 .PHONY: measure cell-classes cell-classes-test hold-classes hold-classes-test clock-arrivals clock-arrivals-test \
-	power-signoff power-groups power-groups-test
+	power-signoff power-groups power-groups-test recovery-targets recovery-targets-test
 
 # The measurements read a database that is already built and never start the flow for it, so that they run
 # as well on a copied database. MEASURE_STAGE names it: final, or an earlier stage such as groute or cts.
@@ -54,3 +54,13 @@ power-groups: cell-classes
 
 power-groups-test:
 	tests/power_groups_cases.sh $(MEASURE_STAGE) $(POWER_RUN)
+
+# RELEASE 1.1 TARGETS
+# Hold cells, cells without spares and the mean clk register arrival at each corner on the final database,
+# from the two reports above.
+recovery-targets:
+	$(MAKE) --no-print-directory MEASURE_STAGE=final cell-classes clock-arrivals
+	scripts/recovery_targets.sh $(FLOW_DIR)/reports/cell_classes_final.tsv $(FLOW_DIR)/reports/clock_arrivals_final.tsv
+
+recovery-targets-test:
+	tests/recovery_targets_cases.sh

@@ -28,6 +28,7 @@ step floorplan make check-floorplan check-floorplan-test FLOW_THREADS=8
 step early make early-signoff FLOW_THREADS=8
 step flow-cases bash tests/flow_checks_cases.sh
 step change-list make check-changes-test
+step recovery-cases make recovery-targets-test
 
 grep -h "SIGNOFF" build/ci/function.log build/ci/early.log 2>/dev/null
 echo "$passed passed, $failed failed"
