@@ -657,79 +657,62 @@ macro's M4 rails in place of 44.
 
 We planned 91 to 101 mW, with 41 mW for the macros (4 mW for each 256x256
 and 1.5 mW for each smaller macro) and 50 to 60 mW for the logic. The
-sign-off run of ``backend-6`` gives 138.4 mW on the workload at TT. The logic
-takes 50.8 mW of it, inside the estimate. The excess is in the macros, which
-that figure counts twice: the sign-off adds the planned figure to each macro
-and also takes the power of the kit's SRAM views. Those views charge
-1.345 pJ on every clock edge whether or not the macro is enabled, which is
-about 3 mW for each of the 15 macro clock pins at 1.1 GHz. Every macro
-figure is therefore an estimate.
+sign-off of release 1.0 (``backend-11``) gives 136.7 mW on the workload at
+TT, of which the logic takes 50.0 mW, inside the estimate. The excess is in
+the macros, which that figure counts twice: the sign-off adds the planned
+figure to each macro and also takes the power of the kit's SRAM views.
+Those views charge 1.345 pJ on every clock edge whether or not the macro is
+enabled, which is about 3 mW for each of the 15 macro clock pins at
+1.1 GHz. Every macro figure is therefore an estimate.
 
-.. list-table:: Power of ``backend-6`` on the workload, in mW
+.. list-table:: Power of release 1.0 (``backend-11``) on the workload at TT, in mW
    :header-rows: 1
-   :widths: 46 14 20 20
+   :widths: 60 20 20
 
    * - Group
      - Cells
-     - TT (sign-off)
-     - SS
+     - Power
    * - Macros, planned figure added by the sign-off
      - 14
-     - 41.0
      - 41.0
    * - Macros, kit views
      - 14
      - 44.8
-     - 44.8
    * - Clock tree buffers
-     - 1,996
-     - 14.7
-     - 11.8
+     - 2,165
+     - 13.7
    * - Clock balancing buffers
-     - 1,826
+     - 1,411
      - 4.9
-     - 4.0
-   * - Clock gates and dummy loads
-     - 1,299
-     - 0.9
-     - 0.8
-   * - Flop clock pins
-     - 12,880
-     - 11.3
-     - 9.2
-   * - Sequential, data and outputs
-     -
-     - 5.2
-     - 4.2
-   * - Hold buffers
-     - 8,519
-     - 2.3
-     - 1.8
+   * - Clock gates, gate copies, dummy loads and SRAM clock buffers
+     - 1,349
+     - 1.3
+   * - Flops (their clock pins among it)
+     - 12,878
+     - 16.4
+   * - Hold cells
+     - 3,299
+     - 0.4
    * - Other repair and port buffers
-     - 6,618
-     - 5.3
-     - 4.3
-   * - Combinational logic
-     - 45,156
-     - 6.0
-     - 4.8
+     - 6,880
+     - 5.5
+   * - Logic
+     - 45,139
+     - 6.6
    * - Leakage, macros and logic
      -
      - 1.9
-     - 2.6
    * - Total
      -
-     - 138.4
-     - 129.4
+     - 136.7
 
-The breakdown comes from OpenROAD's power report on the final database of
-``backend-6`` with the sign-off's parasitics and workload activity, whose
-total matches the sign-off figure before the planned macro power is added.
-The clock takes 31.8 mW of the 50.8 mW of logic. The parts that cost more
-than they need are the tree buffers, which spend 8.6 mW inside the cells
-against 6.0 mW to drive the clock wires and pins, and the balancing buffers
-at 4.9 mW. The hold buffers cost little power, but were 11% of the cells;
-later runs hold with fewer and larger delay cells.
+The breakdown groups the sign-off's own per-instance power by class of cell
+(``make power-groups``, run on a clean rebuild of release 1.0 whose
+databases equal ``backend-11``'s, see that run's record). The tree, its
+balancing and its dummy loads take 19.0 mW, more than the logic and its
+repair buffers together. Release 1.1 recovers it in the tree (section Clock
+tree), and the power goals of the sign-off configurations are 130.0 mW for
+``rre`` and 131.0 mW for ``rre_eco``.
 
 Kit update
 ----------
