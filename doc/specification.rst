@@ -658,7 +658,7 @@ macro's M4 rails in place of 44.
 We planned 91 to 101 mW, with 41 mW for the macros (4 mW for each 256x256
 and 1.5 mW for each smaller macro) and 50 to 60 mW for the logic. The
 sign-off of release 1.0 (``backend-11``) gives 136.7 mW on the workload at
-TT, of which the logic takes 50.0 mW, inside the estimate. The excess is in
+TT, of which the logic takes 49.1 mW, inside the estimate. The excess is in
 the macros, which that figure counts twice: the sign-off adds the planned
 figure to each macro and also takes the power of the kit's SRAM views.
 Those views charge 1.345 pJ on every clock edge whether or not the macro is
