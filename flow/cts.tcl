@@ -496,6 +496,31 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners cts_balanced
 
+# INPUT PORT BUFFERS
+# An input's hold check starts from the clock at the register nearest the mean arrival, early-derated,
+# and ends at its capture register, late-derated, so a capture register at the mean misses hold by about
+# 35 ps at FF behind a BUFx4 port buffer, and every completion and descriptor input took a hold cell (801
+# in release 1.0). The data inputs' port buffers become the kit's slowest delay cell instead, which their
+# budgets (section Timing budgets) carry: on backend-13's scan database this took the hold cells at the
+# tree from 2,464 to 2,042 with setup unchanged (trials G1 and G9). Clock, reset, test and ready inputs
+# keep their buffers, since the ready inputs fan out to whole output registers within their budget.
+set input_delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set fast_inputs {clk reg_clk rst_n reg_rst_n scan_en test_mode rsp_tready hrd_ready}
+set delayed_inputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $fast_inputs || [string match scan_in* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^input\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster $input_delay_master
+            incr delayed_inputs
+        }
+    }
+}
+puts "cts: $delayed_inputs input port buffers take [$input_delay_master getName]"
+legalize
+estimate_parasitics -placement
+
 # REPAIR
 # The repair would otherwise resize and swap the tree's buffers for setup (in one trial it took the whole
 # gate tree to SLVT and moved registers 60 ps earlier), so they are fixed from here on. Clock gates stay
