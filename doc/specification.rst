@@ -297,6 +297,14 @@ registered skid flag, so ``hrd_ready`` never reaches the issue logic. One
 more read can therefore be issued after ``hrd_ready`` falls, and up to two
 issued reads can wait ahead of the port.
 
+An input's hold check starts from the clock at the register nearest the
+mean arrival, early-derated by 5%, and ends at its capture register,
+late-derated by 5%, with no common path between the two. A capture register
+at the mean therefore misses hold by about 35 ps at FF behind a ``BUFx4``
+port buffer. From release 1.1 the data inputs' port buffers are
+``HB4xp67``, the kit's slowest delay cell, which the budgets above carry
+with room. The clock, reset, test and ready inputs keep ``BUFx4``.
+
 A staging read spends 240 ps in the macro and leaves about 430 ps for the
 first row-group mux and the wire to the channel register. The transit stage
 crosses up to 210 um from the channels to the east region.
