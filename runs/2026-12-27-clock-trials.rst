@@ -121,6 +121,69 @@ Causes and fixes
   leaf costing 3 um for each ps of difference at FF, the reorder took the
   hold cells at the tree from 2,610 to 2,464 and hold was met (``G1``).
 
+Hold cells by class
+-------------------
+
+On ``backend-13``'s tree database (the settings of ``G1``) the 2,464 hold
+cells split into 849 on scan links, 757 on inputs, 772 between gated and
+free registers, 82 on SRAM inputs and 4 others (``make hold-classes``).
+Against release 1.0's tree stage (1,268, 722 and 887) the scan links fell
+and the rest stayed. The later trials aimed at the two large classes left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 18 20
+
+   * - Trial
+     - Change against ``G1``
+     - Hold cells at the tree
+     - Setup at SS after repair
+   * - ``G4``
+     - leaves of input registers balanced to 30 ps below the median
+     - 2,464
+     - -24.7
+   * - ``G3``
+     - as ``G4``, and each gate delayed to its registers' mean, not its latest
+     - 2,453
+     - -59.4
+   * - ``G5``
+     - tree built with ``-no_insertion_delay``
+     - stopped: free registers came 80 ps ahead of gated ones
+     - 
+   * - ``G6``
+     - data input port buffers made ``HB1xp67``
+     - 2,478
+     - -24.3
+   * - ``G9``
+     - data input port buffers made ``HB4xp67``
+     - 2,042
+     - -24.3
+   * - ``R1``
+     - each gate copy fed from the register tree node nearest its arrival
+     - stopped: the 395 gate pins slowed the register tree to a mean of 560 ps
+     - 
+
+An input's hold check runs from the clock at the reference register of the
+port budgets, early-derated, to the capture register, late-derated, with no
+common path. At FF a completion input captured at the mean arrival missed
+hold by 35.3 ps behind its ``BUFx4`` port buffer before repair. ``G4``
+changed nothing because the balancing only delays leaves and those leaves
+were not early. ``HB1xp67`` adds too little delay, while ``HB4xp67`` in
+the place of the port buffer held 422 more endpoints without a cell
+(``G9``), and is now in ``flow/cts.tcl``. The paths between gated and free
+registers share only the trunk, since the tree builder puts the gate copies
+on a tree of their own. Feeding the gates from the register tree (``R1``)
+is the fix at that cause, but the gate pins must then be buffered and
+balanced against the register tree; that is not done yet.
+
+The single SRAM clock buffer beside its tap left the macro pins with up to
+341 ps of slew at TT (``backend-13``'s tree database, ``make tree-gate``).
+Each SRAM clock now has a second buffer at the macro pin, and the registers
+that the builder left far out on tree nets get a leaf buffer of their own
+(one of them read 119 ps). With both, the tree stage of ``flow/cts.tcl`` on
+``backend-13``'s scan database read 49.9 ps worst at TT, no pin over 57 ps,
+and 2,362 hold cells (trial ``M3``).
+
 The trunk brings the mean back to 1.0's: two ``BUFx12`` ahead of the tree
 gave a mean of 495.5 ps at SS and 302.9 ps at FF at this stage, against
 490.6 and 299.8 in ``basefull``.
