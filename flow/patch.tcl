@@ -32,11 +32,16 @@ set before [instance_states]
 set index 0
 for {set pass 1} {$pass <= $passes} {incr pass} {
     set inserted 0
+    # The endpoints are read off the paths before any cell goes in: a path found before an insertion
+    # points into the old timing graph, and reading the second of two paths after the first insertion
+    # crashed the timer (backend-13).
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max $hold_margin_ps \
             -group_path_count 1000 -endpoint_path_count 1] {
-        set pin [get_property $path endpoint]
+        lappend endpoints [get_property $path endpoint] [get_property $path slack]
+    }
+    foreach {pin hold} $endpoints {
         set name [get_full_name $pin]
-        set hold [get_property $path slack]
         set setup [get_property $pin slack_max]
         set setup [expr {($setup eq "" || $setup eq "INF") ? 1e6 : $setup}]
         if {[get_property $pin is_port]} {
