@@ -457,16 +457,23 @@ for {set round 1} {$round <= 5} {incr round} {
 # and common-path pessimism removal takes it out of the derate.
 set trunk_target_ps 490.0
 set trunk_master BUFx12_ASAP7_75t_L
+set trunk_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set trunk_window_ps 5.0
 set trunk_count 0
-while {$trunk_count < 12} {
+
+proc register_mean {} {
     sta::worst_slack_cmd max
     set times {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
         lappend times [expr {[dict get $corners slow] * 1e12}]
     }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean >= $trunk_target_ps - 5.0} break
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set mean [register_mean]
+while {$mean < $trunk_target_ps - $trunk_window_ps && $trunk_count < 12} {
     set loads {}
     foreach iterm [[$block findNet clk] getITerms] {
         if {![$iterm isOutputSignal]} { lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
@@ -475,6 +482,33 @@ while {$trunk_count < 12} {
     insert_buffer -load_pins $loads -buffer_cell $trunk_master -buffer_name clktrunk_$trunk_count \
         -net_name clktrunk_net_$trunk_count
     estimate_parasitics -placement
+    set mean [register_mean]
+    if {$mean <= $trunk_target_ps + $trunk_window_ps} continue
+
+    # A BUFx12 stage is about 20 ps at SS, more than the window, so the stage that overshoots takes the
+    # master that lands nearest the target.
+    # The newest stage is the one that the clock port drives.
+    set stage NULL
+    foreach iterm [[$block findNet clk] getITerms] {
+        if {[string match clktrunk_* [[$iterm getInst] getName]]} { set stage [$iterm getInst] }
+    }
+    if {$stage eq "NULL"} { error "cts: no trunk buffer on the clock port's net" }
+    set best $trunk_master
+    set best_error [expr {abs($mean - $trunk_target_ps)}]
+    foreach master $trunk_masters {
+        if {$master eq $trunk_master} continue
+        $stage swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([register_mean] - $trunk_target_ps)}]
+        if {$error < $best_error} {
+            set best $master
+            set best_error $error
+        }
+    }
+    $stage swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    set mean [register_mean]
+    break
 }
 puts [format "cts: %d balance buffers, %d trunk buffers, mean register arrival %.1f ps at SS" $balance_count \
     $trunk_count $mean]
