@@ -452,9 +452,11 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # TRUNK
 # The top balances its clock to the block's mean register arrival (integration notes), so the tree keeps
-# release 1.0's latency: a mean of 490.6 ps at SS at this stage of backend-11, which became 476.0 ps on the
-# extracted final database. The delay goes ahead of the whole tree, where both sides of every path share it
-# and common-path pessimism removal takes it out of the derate.
+# release 1.0's latency within 10 ps at every corner: 476.0 ps at SS on the extracted final database of
+# backend-11, which read 490.6 ps at this point. backend-13's tree read 495.5 ps here, with two BUFx12 in
+# its trunk, and came to 485.3 ps on its final database, so the target stays at 490 ps and the last stage
+# is chosen to land within 5 ps of it. The delay goes ahead of the whole tree, where both sides of every path
+# share it and common-path pessimism removal takes it out of the derate.
 set trunk_target_ps 490.0
 set trunk_master BUFx12_ASAP7_75t_L
 set trunk_masters {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L

@@ -10,7 +10,20 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 
 ![Layout of rre, runs backend-11 and backend-12](runs/backend-11-layout.png)
 
-**Release 1.0** is signed off at commit `6b0b761` by run `backend-12`, one
+## Releases
+
+| Release | Commit | Runs | Verdict |
+|---|---|---|---|
+| 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off: `SIGNOFF PASS rre: 29 passed` and `SIGNOFF PASS rre_eco: 30 passed`, own scripts 9 of 9 and 7 of 7 |
+| 1.1 | not named | `backend-13` (`rre` only, a trial) | Not signed off; see "Release 1.1" |
+
+Release 1.0 stays the released design. It rebuilds from its commit: a
+clean `make flow` at `6b0b761` on a new machine gave every database of
+`backend-11` byte for byte (run record "Release 1.0 measured by class").
+
+### Release 1.0
+
+Release 1.0 is signed off at commit `6b0b761` by run `backend-12`, one
 `make signoff SIGNOFF_ARGS=--record` from a clean checkout at that commit,
 at the pinned 8 threads:
 
@@ -36,7 +49,16 @@ at the pinned 8 threads:
 - The whole `make signoff` took 7 hours 5 minutes, over the target of about 5 hours
   (see "What is open").
 
-## Targets and results
+### Release 1.1
+
+Release 1.1 recovers the power and cells that 1.0 spends in its clock tree
+and hold repair, on the frozen outline, with the same pins, pin order and
+clock latency, and adds spare cells for metal-only ECOs. The testbench and
+its workload are those of 1.0, so the power figures compare.
+
+RELEASE_1_1_TABLE
+
+## Targets and results of release 1.0
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
