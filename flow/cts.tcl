@@ -560,7 +560,10 @@ estimate_parasitics -placement
 # REPAIR
 # The repair would otherwise resize and swap the tree's buffers for setup (in one trial it took the whole
 # gate tree to SLVT and moved registers 60 ps earlier), so they are fixed from here on. Clock gates stay
-# free, because their enables are data that the repair buffers.
+# free, because their enables are data that the repair buffers. global_connect skips a fixed cell, so the
+# tree's supplies are connected first: in backend-13 the 2,134 tree buffers kept unconnected supply pins
+# to the end and failed sign-off's grid check.
+global_connect
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     foreach iterm [$net getITerms] {
