@@ -2,7 +2,7 @@ Release 1.0 measured by class
 =============================
 
 Release 1.1 is judged against release 1.0 by class of cell, by power group
-and by class of hold path. This run rebuilt 1.0 from a clean checkout of
+and by class of hold path. This run (``rebuild-1.0``) rebuilt 1.0 from a clean checkout of
 commit ``6b0b761`` on a new machine (``make flow``, 8 threads, 13:00 to
 15:19, 2 hours 19 minutes) and measured its databases with the project's
 new scripts (``make cell-classes``, ``make hold-classes``, ``make

@@ -252,6 +252,42 @@ OpenROAD (cells and macros).
      - 0
      - 0 after the incremental route of 1,052 nets (39 min); drc and lvs pass
      - 
+   * - ``rebuild-1.0``
+     - ``make flow`` from a clean checkout at ``6b0b761`` on a new machine: every database equal to ``backend-11``'s byte for byte; measured by class
+     - as ``backend-11``
+     - 
+     - 
+     - 2,878 / 3,198 (3,299 final)
+     - 0
+     - as ``backend-11``
+     - 
+   * - clock trials ``basefull`` to ``G9``
+     - tree stage only, on ``rebuild-1.0``'s scan database
+     - -24.3 after the tree (``G9``; 1.0 -32.9)
+     - 
+     - +16.2 / +10.0 (``G9``)
+     - 2,042 (``G9``; 1.0 2,878)
+     - not routed
+     - 
+     - 
+   * - ``backend-13``
+     - ``make signoff-rre`` at ``a081614`` (the patch of ``02d5e71``): the 1.1 tree and spares to GDS; SIGNOFF FAIL, 26 passed (grid, ir, clocks, record); 128.25 mW
+     - +5.5 (sign-off)
+     - 0.0
+     - +13.7 / +4.7 (sign-off; TT +10.5)
+     - 2,464 / 2,840 (2,850 final)
+     - 0
+     - 13,983 router markers after iteration 0, 0 after iteration 4 (34 min); drc and lvs pass
+     - 10,553 cells (sign-off)
+   * - ``backend-14``
+     - the flow at ``d445f1d`` to global route; the tree's hold gate fails, global route run by hand past it
+     - +1.1 at global route
+     - 0.0
+     - +17.1 / +8.3 at global route
+     - 1,961 / 2,259
+     - 0
+     - not routed
+     - 
 
 Records:
 
@@ -272,6 +308,9 @@ Records:
 * ``eco-4``: :doc:`2026-12-26-eco-4`
 * ``backend-12``: :doc:`2026-12-26-backend-12`
 * ``eco-5``: :doc:`2026-12-26-eco-5`
+* ``rebuild-1.0``: :doc:`2026-12-27-release-1.0-measured`
+* clock trials: :doc:`2026-12-27-clock-trials`
+* ``backend-13`` and ``backend-14``: :doc:`2026-12-27-backend-13`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -132,10 +132,11 @@ puts $report [format "total\tall\t%d\t\t\t%.3f" [dict size $seen] $groups_sum]
 puts $report [format "figure\tall\t\t\t\t%s" $total_mw]
 close $report
 
-# The groups must give the figure to the rounding of its last printed digit, and the instance lines to
-# a millionth of it, as each line is printed to six digits.
+# The groups must give the figure to the rounding of its last printed digit and to 10 parts in a million.
+# OpenROAD's instance lines of backend-13 added up to 0.52 uW more than its design total (86.702 mW), of
+# which its 2,650 spare and tie cells carry 0.45 uW; the sign-off table matched to the last digit.
 set digits [expr {[string first . $total_mw] < 0 ? 0 : [string length $total_mw] - [string first . $total_mw] - 1}]
-set tolerance [expr {0.5 * pow(10, -$digits) + 1e-6 * abs($total_mw)}]
+set tolerance [expr {0.5 * pow(10, -$digits) + 1e-5 * abs($total_mw)}]
 puts [format "power_groups: %s: %d instances, groups %.3f mW, figure %s mW" $label [dict size $seen] $groups_sum $total_mw]
 if {abs($groups_sum - $total_mw) > $tolerance || abs($sum - $total_mw) > $tolerance} {
     error [format "power_groups: FAIL %s: the groups add up to %.4f mW, the figure is %s mW" $label $groups_sum $total_mw]

@@ -30,7 +30,7 @@ namespace eval ::so {}
 source $activity
 
 # DESIGN TOTAL
-report_power -digits 4 > $reports/power_openroad_$stage.txt
+report_power -digits 6 > $reports/power_openroad_$stage.txt
 set total_mw ""
 set file [open $reports/power_openroad_$stage.txt]
 while {[gets $file line] >= 0} {
@@ -67,5 +67,5 @@ if {$lines != [llength $instances]} { error "power_openroad: FAIL $lines instanc
 file rename -force $reports/power_openroad_${stage}_instances.tsv.[pid] $reports/power_openroad_${stage}_instances.tsv
 puts [format "power_openroad: %s: %d instances, total %.3f mW" $stage $lines $total_mw]
 set file [open $reports/power_openroad_${stage}_total.txt w]
-puts $file [format %.4f $total_mw]
+puts $file [format %.6f $total_mw]
 close $file

@@ -56,7 +56,27 @@ and hold repair, on the frozen outline, with the same pins, pin order and
 clock latency, and adds spare cells for metal-only ECOs. The testbench and
 its workload are those of 1.0, so the power figures compare.
 
-RELEASE_1_1_TABLE
+Not named yet: the trial run `backend-13` routed the 1.1 tree to GDS and
+met the power goal, but the hold and cell targets are missed and no whole
+`make signoff` has run with the 1.1 flow (see "What is open").
+
+| Figure | 1.0 (`backend-11`) | 1.1 target | Best so far | Run |
+|---|---|---|---|---|
+| `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 128.25 mW | `backend-13` |
+| `power_mw`, `rre_eco` | 137.3 | at most 131.0 | not run | |
+| Hold cells, final database | 3,299 | at most 2,000 | 2,850 (`backend-14`'s tree: 2,259 at global route, against 3,198 in 1.0) | `backend-13`, `backend-14` |
+| Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 70,365 | `backend-13` |
+| Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 485.3 / 365.6 / 297.8 ps | `backend-13` |
+| Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 51.7 and 47.9 ps | `backend-14` |
+| Spare cells | none | about 1% | 700 cells and 1,950 ties in 50 clusters | `backend-13` |
+| Outline | computed from the netlist | frozen at 341.28 x 203.04 um | frozen; the floorplan equals 1.0's byte for byte | floorplan check |
+
+The tree is clustered by count and diameter, each leaf buffer is sized to
+its load, the builder's dummy loads are left out, the leaves are balanced
+to the median, and the latency that the top expects sits in a trunk ahead
+of the tree (specification, section Clock tree). The clock tree, its
+balancing and dummy loads drew 19.0 mW in 1.0 (run record "Release 1.0
+measured by class").
 
 ## Targets and results of release 1.0
 
@@ -126,6 +146,8 @@ package).
 | `make final-timing` | The flow's last timing report: one session a mode and corner on the final database and its extraction |
 | `make kit-update`, `make eco` | The updated kit in `build/kit/` (banned cells derived from Liberty and LEF, wire capacitance raised), and the ECO of `rre_eco` on the final `rre` database in up to two rounds of repair and incremental route (`flow/eco_rounds.sh`), with its antenna check, fill and views |
 | `make measure`, `make power-groups` | Measurements of a built database for a before-and-after record, with `MEASURE_STAGE=final` (default), `groute` or `cts`: every instance in exactly one class (`cell-classes`), each hold cell by the path that its chain serves (`hold-classes`), the mean clk register arrival and its spread at SS, TT and FF (`clock-arrivals`), and the sign-off power figure by the same classes beside OpenROAD's own report (`power-groups`). Each has a `-test` target with its negative cases. They never rebuild the database that they read |
+| `make tree-gate` | The gates that a tree must pass before the detailed route: clock pin slew at most 57 ps at TT and at most 1,600 and 1,800 hold cells at the tree stage and at global route (`tree-gate-test` for its negative cases) |
+| `make recovery-targets` | The release 1.1 targets that sign-off does not judge, on the final database: hold cells, cells without spares and the mean clk arrival at SS, TT and FF against 1.0's (`recovery-targets-test` for its negative cases) |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, SDC per mode and pin order of a level in `build/handoff/LEVEL/` (`HANDOFF_LEVEL=rre` by default), described in `doc/integration.rst` |
 
 A clean `make ci` took 34 minutes on 15 cores, beside a detailed route. `build/` may be a link to a cache folder. Every stage depends on the content
@@ -133,15 +155,31 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Whole `make signoff` time: 7 hours 5 minutes in `backend-12` (slower
-  detailed routes, a scratch make beside its first 30 minutes, and 15
-  minutes of the ECO's route held for a release run) and 6 hours 2 minutes
-  in `backend-11`, against the target of about 5 hours: not met. `make signoff` builds the levels one after the
-  other, while the ECO needs only `rre`'s final database: run beside
-  `rre`'s sign-off run, with its detailed route kept apart from any sign-off
-  run for memory (up to 28.6 GB for a sign-off run, 32 GB for the route, on
-  a 47 GB machine), about an hour would go, by the stage times of
-  `backend-11`. That schedule has not been run.
+- Release 1.1 is not named. Its power goal is met in `backend-13`
+  (128.25 mW against at most 130.0 mW), but its hold cells (2,850
+  against 2,000) and cells (70,365 against 70,000) are not, and the tree of
+  the current flow fails its hold gate (1,961 and 2,259 hold cells at the
+  tree and at global route in `backend-14`, against 1,600 and 1,800), so
+  `make signoff` now stops ahead of the detailed route. The classes left
+  are scan links between leaves, paths between gated and free registers
+  (the tree builder puts the gate copies on a tree of their own, so those
+  paths share only the trunk), inputs and SRAM write data. Both items stand
+  in `signoff/pending` with their figures.
+- `backend-13` ran before three fixes that the next run carries: the SRAM
+  pins read up to 341 ps of clock slew at TT with a single buffer at the
+  tree node, the hold patch crashed the timer when it found two endpoints,
+  and the tree's supply pins were left unconnected because the tree was
+  fixed (`dont_touch`) before `global_connect`, which failed sign-off's
+  `grid` check.
+- `rre_eco` has not been rebuilt on the 1.1 database: its changed-instance
+  list and `[frozen]` exception are still release 1.0's, and its power goal
+  (131.0 mW) is not yet measured.
+- The whole `make signoff` now runs the ECO level beside `rre`'s sign-off
+  run once `rre`'s inputs are built, with the sign-off runs and the ECO's
+  detailed route kept apart by a lock for memory. That schedule passed CI
+  but has not been run, so the whole make's time (7 hours 5 minutes in
+  `backend-12`, 6 hours 2 minutes in `backend-11`, against about 5 hours)
+  is not yet measured with it.
 - The repair and ECO rounds were changed after release 1.0: a round routes
   again only the nets whose pins changed, the wires of the other nets are
   kept over the incremental global route, a round of flavor swaps alone is
@@ -149,8 +187,6 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   session a corner. On copies of release 1.0's databases the first ECO
   round lists 12 nets to route again instead of 1,052, and the first repair
   round 308 instead of 632, with the same changed instances. No detailed
-  route and no whole `make signoff` has been run with these changes, so the
-  rebuilt databases of both levels, which will differ from release 1.0's,
-  are not yet signed off.
+  route has been run with these changes.
 - Five mutants survive the bench. For each, the verification notes give the
   reason that no test from the specification can catch it.
