@@ -327,20 +327,26 @@ steps (``flow/cts.tcl``):
   ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx10`` and ``BUFx12`` that keeps the
   slew at its registers within 40 ps at SS on placement estimates. In the
   trials 965 of 1,208 leaves took ``BUFx4``.
-* The SRAM clock pins are left out of the build and then fed, each by a
-  ``BUFx12`` of its own, from the tree node that brings the SRAM about 70 ps
-  ahead of the mean register at SS. The buffer stands beside the tree buffer
-  that feeds it, so that the node carries one input pin and not the wire to
-  the macro.
+* Registers that the builder leaves on a net of tree buffers, farther than
+  30 um from its driver, get a ``BUFx4`` leaf of their own (one such
+  register read 105 ps of clock slew at TT in ``backend-13``).
+* The SRAM clock pins are left out of the build and then fed, each through
+  two ``BUFx12`` of its own, from the tree node that brings the SRAM about
+  70 ps ahead of the mean register at SS. The first buffer stands beside the
+  tree buffer that feeds it, so that the node carries one input pin and not
+  the wire to the macro, and the second at the macro pin, so that the pin
+  sees a short net.
 * The leaves are balanced to the median leaf arrival at SS within 20 ps:
   each clock gate is first delayed as a whole, as far as its latest register
   allows, so that its enable keeps its time, and early leaves are then
   delayed in 20 ps steps by ``BUFx4``.
 * The delay that the latency needs goes into a trunk of ``BUFx12`` between
-  the clock port and the tree, until the mean register arrival at SS reaches
-  490 ps at this stage.
-* The tree's buffers are fixed (``dont_touch``) for the repairs that follow.
-  The clock gates stay free, since their enables are data.
+  the clock port and the tree, until the mean register arrival at SS is
+  within 5 ps of 490 ps at this stage. The stage that would overshoot takes
+  the buffer master that lands nearest.
+* The tree's supplies are connected, and its buffers are then fixed
+  (``dont_touch``) for the repairs that follow. The clock gates stay free,
+  since their enables are data.
 
 An SRAM needs 50 ps of input hold at every corner, and its write data comes
 straight from registers. With the SRAMs on register leaves, about 2,500
