@@ -69,7 +69,7 @@ met the power goal, but the hold and cell targets are missed and no whole
 | Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 485.3 / 365.6 / 297.8 ps | `backend-13` |
 | Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 51.7 and 47.9 ps | `backend-14` |
 | Spare cells | none | about 1% | 700 cells and 1,950 ties in 50 clusters | `backend-13` |
-| Outline | computed from the netlist | frozen at 341.28 x 203.04 um | frozen; the floorplan equals 1.0's byte for byte | floorplan check |
+| Outline | computed from the netlist | frozen at 341.28 x 203.04 um | frozen, with a check and negative cases; backend-13's floorplan database equals 1.0's byte for byte | `make check-floorplan-test` |
 
 The tree is clustered by count and diameter, each leaf buffer is sized to
 its load, the builder's dummy loads are left out, the leaves are balanced
