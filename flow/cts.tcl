@@ -573,6 +573,7 @@ foreach net [$block getNets] {
         set_dont_touch [get_cells [[$iterm getInst] getName]]
     }
 }
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 10
 # The kit's delay cells are barred with the other thin cells, but one HB4xp67 holds about as long as
