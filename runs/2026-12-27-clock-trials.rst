@@ -184,6 +184,17 @@ that the builder left far out on tree nets get a leaf buffer of their own
 ``backend-13``'s scan database read 49.9 ps worst at TT, no pin over 57 ps,
 and 2,362 hold cells (trial ``M3``).
 
+Last trials on ``backend-14``'s scan database with ``flow/cts.tcl`` as
+committed (``M7``), the trunk's last stage chosen among the buffer masters:
+the mean at the trunk came to 492.8 ps at SS (495.8 with two ``BUFx12`` in
+``backend-14``), the clock pin slew at TT to 49.9 ps worst, and the hold
+cells at the tree to 1,964. Two variants changed little: SRAMs 90 ps ahead
+instead of 70 (``M5``, 1,963 hold cells) and 8 um for each ps of a later
+leaf in the scan reorder instead of 3 (``M6``, 1,958). On ``backend-14``'s
+tree the hold cells split into 836 on scan links, 377 on inputs, 717
+between gated and free registers and 29 on SRAM write data at the tree
+stage; at global route the SRAM write data class grew to 145.
+
 The trunk brings the mean back to 1.0's: two ``BUFx12`` ahead of the tree
 gave a mean of 495.5 ps at SS and 302.9 ps at FF at this stage, against
 490.6 and 299.8 in ``basefull``.
