@@ -195,6 +195,31 @@ tree the hold cells split into 836 on scan links, 377 on inputs, 717
 between gated and free registers and 29 on SRAM write data at the tree
 stage; at global route the SRAM write data class grew to 145.
 
+The global-route stage, run by hand on the tree databases of ``M7`` and
+``M5`` (without the tree stage's final mirroring session), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup at SS
+     - Hold cells
+     - Scan links, inputs, between gates, SRAM write data
+   * - ``M7`` (SRAMs 70 ps ahead)
+     - -5.0
+     - 2,285
+     - 863, 410, 943, 67
+   * - ``M5`` (SRAMs 90 ps ahead)
+     - -5.6
+     - 2,458
+     - 886, 443, 1,127, 0
+
+The earlier SRAM clock removes the SRAM class, but the class between gated
+and free registers moved by 184 cells between two trees that differ only
+in the SRAM taps, so that class follows small changes of the tree and no
+trial here settles it. Both trees miss setup at SS by about 5 ps after the
+global-route repair, where ``backend-14`` met it by 1.1 ps.
+
 The trunk brings the mean back to 1.0's: two ``BUFx12`` ahead of the tree
 gave a mean of 495.5 ps at SS and 302.9 ps at FF at this stage, against
 490.6 and 299.8 in ``basefull``.
