@@ -220,6 +220,17 @@ in the SRAM taps, so that class follows small changes of the tree and no
 trial here settles it. Both trees miss setup at SS by about 5 ps after the
 global-route repair, where ``backend-14`` met it by 1.1 ps.
 
+Two more gate trials, on the settings of ``G9``, fed each gate copy
+through a ``BUFx4`` of its own placed beside a register tree node, so that
+the node carries one pin: ``R2`` chose the node nearest in arrival and
+left the gated registers between 355 and 633 ps at SS; ``R3`` chose only
+nodes no later than the gate's own clock and let the balancing delay the
+rest, which took 819 balance buffers, a mean of 515 ps, 2,582 hold cells
+and -36.4 ps of setup after repair, against 2,042 and -24.3 in ``G9``. A
+gate's arrival below a new tap is not predicted well enough by its clock
+pin's arrival before the move, so this fix needs its own balancing of the
+gated subtrees and is not in the flow.
+
 The trunk brings the mean back to 1.0's: two ``BUFx12`` ahead of the tree
 gave a mean of 495.5 ps at SS and 302.9 ps at FF at this stage, against
 490.6 and 299.8 in ``basefull``.
