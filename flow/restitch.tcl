@@ -168,11 +168,19 @@ if {$scan_flops != $chain_flops} {
 }
 
 # LEAF ARRIVALS
-# A shift link holds at FF only if its capture flop is clocked no later than its launch flop by more than
-# the link's clock-to-output delay less the hold need, so a move to a leaf that is clocked later at FF costs
-# later_um_per_ps for each ps. On backend-11's scan database with the 1.1 tree this took the hold cells at
-# the tree from 2,610 to 2,464 and left no hold miss there (trials G2 and G1).
-set later_um_per_ps 3.0
+# A shift link's hold at FF depends on the two flops' arrivals and on how much of their clock paths they share:
+# the timer derates each side's own part by 5% (late at the capture, early at the launch, constraints, section
+# derates) and takes the pessimism off the shared part. A link's slack is estimated as
+#   link_base_ps + (launch - capture) - 5% of (launch + capture) + 10% of the arrival at the last shared node,
+# all at FF. On trial M7's tree-stage database with its hold cells taken out, this fitted the 852 links that
+# missed hold with link_base_ps = 14.4 ps (standard deviation 3.9 ps); most of them joined a gated and a free
+# leaf, or the leaves of two clock gates, whose clock paths share only the trunk or the top of the gate tree.
+# A move to another leaf costs link_um_per_ps for each ps by which the estimate falls short of link_need_ps,
+# the repair's 10 ps of hold margin and 2 ps more. With the earlier rule, which counted only how much later the
+# next leaf is, 836 shift links took a hold cell at the tree in trial M7; with this one, 349 (trial T2).
+set link_base_ps 14.0
+set link_need_ps 12.0
+set link_um_per_ps 5.0
 set leaf_fast [dict create]
 sta::worst_slack_cmd max
 set fast_times [dict create]
@@ -185,17 +193,69 @@ dict for {net times} $fast_times {
     dict set leaf_fast $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc fast_arrival_at {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    if {![dict exists $times clk fast]} { error "restitch: no clk arrival at FF on $name" }
+    return [expr {[dict get $times clk fast] * 1e12}]
+}
+
+# Each leaf's tree nodes from its driver up to the clock port, and each node's arrival at FF. A leaf that the
+# port drives, as before the tree is built, has none and shares nothing.
+set leaf_path [dict create]
+set node_fast [dict create]
+dict for {net time} $leaf_fast {
+    set path {}
+    set node $net
+    while {$node ne "NULL"} {
+        set driver [clock_driver $node]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![dict exists $node_fast $inst]} { dict set node_fast $inst [fast_arrival_at $driver] }
+        lappend path $inst
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set node [$input getNet]
+    }
+    dict set leaf_path $net $path
+}
+
+set link_costs [dict create]
+proc link_estimate {from to} {
+    global leaf_fast leaf_path node_fast link_base_ps
+    set shared 0.0
+    set to_path [dict get $leaf_path $to]
+    foreach inst [dict get $leaf_path $from] {
+        if {[lsearch -exact $to_path $inst] >= 0} {
+            set shared [dict get $node_fast $inst]
+            break
+        }
+    }
+    set launch [dict get $leaf_fast $from]
+    set capture [dict get $leaf_fast $to]
+    return [expr {$link_base_ps + $launch - $capture - 0.05 * ($launch + $capture) + 0.1 * $shared}]
+}
+
 proc later_cost {from to} {
-    global leaf_fast later_um_per_ps dbu
+    global leaf_fast link_costs link_need_ps link_um_per_ps dbu
     if {![dict exists $leaf_fast $from] || ![dict exists $leaf_fast $to]} { return 0 }
-    set later [expr {[dict get $leaf_fast $to] - [dict get $leaf_fast $from]}]
-    if {$later <= 0} { return 0 }
-    return [expr {$later * $later_um_per_ps * $dbu}]
+    set key "$from $to"
+    if {![dict exists $link_costs $key]} {
+        dict set link_costs $key [expr {max(0.0, $link_need_ps - [link_estimate $from $to]) * $link_um_per_ps * $dbu}]
+    }
+    return [dict get $link_costs $key]
 }
 
 # NEW ORDER
 # Nearest neighbour from the first unit. A unit is entered at its first flop and left at its last, and a
-# move costs its distance plus the penalty when the leaf changes, and more when the next leaf is later.
+# move costs its distance plus the penalty when the leaf changes, and more when the link's hold estimate is short.
 proc walk_units {units} {
     global leaf_penalty
     set first [lindex $units 0]
@@ -273,12 +333,18 @@ dict for {index order} $chain_orders {
 # CHECK
 # Every chain is traced again and must match the order just wired.
 set changes_after 0
+set short_links 0
 dict for {index new_order} $new_orders {
     set order [trace_chain $index]
     check_chain $index $order [dict get $expected_chains $index]
     if {$order ne $new_order} { error "restitch: chain $index traces differently from the order wired" }
     if {[lsort [dict get $chain_orders $index]] ne [lsort $order]} { error "restitch: chain $index changed its flops" }
     incr changes_after [leaf_changes $order]
+    for {set position 1} {$position < [llength $order]} {incr position} {
+        set from [leaf_of [lindex $order $position-1]]
+        set to [leaf_of [lindex $order $position]]
+        if {$from ne $to && [later_cost $from $to] > 0} { incr short_links }
+    }
 }
 puts "restitch: [dict size $new_orders] chains, $chain_flops flops, leaf changes before $changes_before after $changes_after,\
-    $moved SI pins moved, $removed link buffers removed"
+    $moved SI pins moved, $removed link buffers removed, $short_links leaf changes estimated short of ${link_need_ps} ps of hold"
