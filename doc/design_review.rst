@@ -228,5 +228,6 @@ cells) was read in the same way against release 1.0's records.
      - Medium
      - A round of flavor swaps alone is finished without a route (database,
        extraction, views), in the ECO and in the repair of ``rre``.
-     - ``make eco-changes-test`` (an ECO list that names a swap that the
-       database lacks must fail), and ``make eco-changes`` on every ECO.
+     - ``make eco-check-changes-test`` (an ECO list that names a swap that
+       the database lacks must fail), and ``make eco-check-changes`` on every
+       ECO, both among the ECO level's own sign-off scripts.

@@ -81,8 +81,12 @@ Clocks, resets and modes
 * Full scan has 16 chains. Chain 0 holds the ``reg_clk`` flops and chains 1
   to 15 the ``clk`` flops, balanced and stitched by placement. Once the
   clock tree is built, each chain is reordered between its fixed ends so
-  that the flops of one clock leaf follow one another. The reset
-  synchronizers stay out of the chains.
+  that the flops of one clock leaf follow one another, and a change of leaf
+  goes where the two leaves' clock paths share most of the tree: the
+  timer derates each side's own part of the clock by 5% and takes the
+  pessimism off the shared part, so a link between a gated and a free leaf,
+  which share only the trunk, misses hold at FF unless its capture comes
+  well ahead of its launch. The reset synchronizers stay out of the chains.
 
 Reset lengths
 ~~~~~~~~~~~~~

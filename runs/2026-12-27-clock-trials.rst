@@ -240,3 +240,70 @@ only), the power on the workload, and anything after the tree stage. One
 SRAM (the tag table's read clock) came 40 ps ahead of the mean at SS and
 20 ps after it at FF in ``G1``, outside the 50 to 110 ps advance that the
 specification asks; ``backend-13`` shows whether it holds.
+
+Hold misses before repair, and trials T1 to T4
+----------------------------------------------
+
+The tree-stage database of ``M7`` was loaded with its 1,964 hold cells
+taken out (``remove_buffers``), and every endpoint within 10 ps of a hold
+miss was listed with the clock arrivals of both registers and the arrival
+of the last tree node that their clock paths share. The scripts that did it
+are not in the repository. On placement estimates at FF, 2,591 endpoints
+were under 10 ps: 1,327 register ``D`` pins, 852 scan ``SI`` pins and 378
+inputs (at SS, 266 inputs and 188 ``SI`` pins).
+
+* Of the 1,327 ``D`` misses, 1,081 ran from a free register to a gated one,
+  and 1,097 shared only the trunk. The tree builder gives the registers a
+  tree of their own (``clk_regs``) beside the tree that feeds the clock
+  gates and matches the two with chains of single delay buffers at their
+  tops (88 to 216 ps at SS on the register side), so a gated and a free
+  register share only the trunk, 57 to 88 ps at SS, and the timer derates
+  the rest of both clock paths by 5%.
+* 851 of the 852 ``SI`` misses changed clock leaf. With the 5% derates, the
+  slack of each fitted 14.4 ps (standard deviation 3.9) plus the launch's
+  lead over the capture, less 5% of both arrivals, plus 10% of the shared
+  node's arrival: a link between leaves that share little of the tree
+  misses hold even when both leaves come at the same time.
+* The input misses are captured by registers whose leaves come 10 to 30 ps
+  after the mean at FF, the reference of the input budgets.
+
+Trials on ``backend-14``'s scan database with ``flow/cts.tcl`` at commit
+``ee57768`` and one change each, 4 threads, hold cells at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold cells
+     - Scan links, inputs, between gates, SRAM write data
+   * - ``M7``
+     - none
+     - 1,964
+     - 836, 380, 717, 29
+   * - ``T1``
+     - each gate's latest register balanced to the median instead of 20 ps
+       above it
+     - 2,050
+     - 745, 461, 770, 72
+   * - ``T2``
+     - scan reorder costs a leaf change by the estimate above, 5 um for
+       each ps short of 12 ps
+     - 1,482
+     - 349, 380, 721, 30
+   * - ``T3``
+     - as ``T2``, and the register tree's top chain cut and fed from the
+       gate tree
+     - 1,469
+     - 361, 272, 834, 0
+   * - ``T4``
+     - as ``T2``, and leaves more than 10 ps after the median take a larger
+       driver, in up to four rounds
+     - 1,490
+     - 346, 366, 712, 64
+
+In ``T1`` the paths from gated to free registers took the cells that the
+paths the other way gave up (331 against 23). ``T3`` moved cells from the
+inputs and SRAMs to the paths between gates, and ``T4`` changed the sum by
+8. Only ``T2`` is in the flow (``flow/restitch.tcl``), and ``backend-15``
+is the first full run with it.
