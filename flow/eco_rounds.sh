@@ -53,8 +53,7 @@ for round in $(seq 1 $rounds); do
     # holds a lock that a scheduler can also take around the sign-off runs, to keep their memory apart.
     lock=${HEAVY_LOCK:-build/heavy.lock}
     mkdir -p "$(dirname "$lock")"
-    flock "$lock" stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
-        > $dir/eco_route.out
+    flock "$lock" flow/eco_route.sh $dir $route_threads
     grep '^eco_route:' $dir/eco_route.log | sed "s/^/eco: round $round: /"
     start=$dir/final.odb
     for view in odb def v spef; do cp $dir/final.$view $base/final.$view; done

@@ -21,6 +21,28 @@ foreach name $names {
 }
 puts "eco_route: wires of $removed nets removed"
 
+# PINS WITHOUT ACCESS
+# Pins on which an earlier attempt of this round stopped with DRT-1231 (flow/eco_route.sh): their nets lose
+# their wires too.
+if {[file exists $eco_dir/access_pins.txt]} {
+    set file [open $eco_dir/access_pins.txt]
+    set pins [split [string trim [read $file]] \n]
+    close $file
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco_route: no instance for the pin $pin of access_pins.txt" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_route: the pin $pin of access_pins.txt is on no net" }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        puts "eco_route: [$net getName] routed again for the pin $pin"
+    }
+}
+
 # A net without wires for another reason (a net that the repair added) is routed as well, and the route is
 # skipped only when every net has its wires.
 set unrouted 0

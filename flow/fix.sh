@@ -43,8 +43,7 @@ for round in $(seq 1 $rounds); do
 
     # A round of flavor swaps alone changes no net: the route stage skips the detailed route and
     # writes the round's database.
-    stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
-        > $dir/eco_route.out
+    flow/eco_route.sh $dir $route_threads
     grep '^eco_route:' $dir/eco_route.log | sed "s/^/fix: round $round: /"
     start=$dir/fix.odb
     cp $start $fix/fix.odb

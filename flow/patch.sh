@@ -30,8 +30,7 @@ echo "patch: $(grep -c 'added' $dir/changed_instances.tsv || true) delay cells, 
 if [ $nets -eq 0 ]; then
     cp $start $dir/fix.odb
 else
-    stdbuf -oL openroad -no_init -exit -threads $route_threads -log $dir/eco_route.log flow/eco_route.tcl \
-        > $dir/eco_route.out
+    flow/eco_route.sh $dir $route_threads
     grep '^eco_route:' $dir/eco_route.log | sed 's/^/patch: /'
 fi
 cp $dir/fix.odb build/flow/patch.odb
