@@ -334,6 +334,17 @@ steps (``flow/cts.tcl``):
 * Registers that the builder leaves on a net of tree buffers, farther than
   30 um from its driver, get a ``BUFx4`` leaf of their own (one such
   register read 105 ps of clock slew at TT in ``backend-13``).
+* A gate copy whose registers capture from free registers, through at most
+  three inverters or buffers, is fed from the register tree instead of the
+  builder's gate tree, which shares only the trunk with the register tree:
+  from the ancestor net of the free leaf that launches into most of its
+  registers (at least a quarter of them) whose arrival at SS plus the
+  copy's own delay comes nearest that leaf's registers, within 25 ps, among
+  nets whose driver lies within 30 um. A net that would take more than
+  four such gates gets a ``BUFx12`` of its own for them, fed beside the
+  net's driver, so that it comes about as late. A path from a free to a
+  gated register then shares all but the last levels of its two clocks,
+  and the 5% derate applies to those alone.
 * The SRAM clock pins are left out of the build and then fed, each through
   two ``BUFx12`` of its own, from the tree node that brings the SRAM about
   70 ps ahead of the mean register at SS. The first buffer stands beside the

@@ -241,6 +241,212 @@ puts "cts: $mixed_count leaf buffers for registers far out on tree nets"
 legalize
 estimate_parasitics -placement
 
+# GATE TAPS
+# The tree builder feeds the gate copies from a tree of their own, which shares only the trunk with the register
+# tree, so on a path from a free register to a gated one the timer derates both clock paths nearly whole, by
+# 5% each way: on trial M7's tree, 1,081 such paths missed hold at FF before repair, most of them from the
+# input registers of the ingress and intake to their skid and entry registers, with both clocks within 1 ps of
+# each other. A gate copy whose registers capture, through at most tap_hops inverters or buffers, from free
+# registers is therefore fed from the register tree: from the leaf that launches into the most of its
+# registers (at least tap_share of them), on the leaf's ancestor net whose arrival at SS plus the copy's own
+# delay to its registers comes nearest the leaf's registers, within tap_error_max_ps, among the nets whose
+# driver lies within tap_reach_um of the gate. The two clock paths then share all but the last levels. Gate
+# tree buffers left without a load are removed.
+set tap_hops 3
+set tap_share 0.25
+set tap_levels 5
+set tap_error_max_ps 25.0
+set tap_reach_um 30.0
+set tap_loads_max 4
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc clock_driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc tree_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+proc slow_clock_at {iterm} {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $name] vertices] 0] rise]
+    # A reg_clk pin has no clk arrival; its -1 keeps a reg_clk leaf from being matched.
+    if {![dict exists $times clk slow]} { return -1.0 }
+    return [expr {[dict get $times clk slow] * 1e12}]
+}
+
+proc behind_gate {register} {
+    set net [[$register findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+        set input [tree_input $inst]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc registers_below {net} {
+    set registers {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers $inst
+            } elseif {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean_clock {registers} {
+    set times [lmap register $registers { slow_clock_at [$register findITerm CLK] }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The register whose output reaches a D pin through inverters and buffers only, or NULL
+proc launching_register {iterm} {
+    global tap_hops
+    set net [$iterm getNet]
+    for {set hop 0} {$hop <= $tap_hops && $net ne "NULL"} {incr hop} {
+        set driver [clock_driver_of $net]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} { return $inst }
+        if {![regexp {^(INV|BUF|HB)} $master]} { return NULL }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+sta::worst_slack_cmd max
+set taps {}
+set tap_loads [dict create]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set registers [registers_below [[$gate findITerm GCLK] getNet]]
+    if {![llength $registers]} continue
+    set sources [dict create]
+    foreach register $registers {
+        set source [launching_register [$register findITerm D]]
+        if {$source eq "NULL" || [behind_gate $source]} continue
+        set leaf [clock_driver_of [[$source findITerm CLK] getNet]]
+        if {$leaf ne "NULL"} { dict incr sources [$leaf getInst] }
+    }
+    set leaf NULL
+    set count 0
+    dict for {driver n} $sources {
+        if {$n > $count} {
+            set leaf $driver
+            set count $n
+        }
+    }
+    if {$leaf eq "NULL" || $count < $tap_share * [llength $registers]} continue
+    set own_delay [expr {[mean_clock $registers] - [slow_clock_at [$gate findITerm CLK]]}]
+    set wanted [expr {[mean_clock [registers_below [[$leaf findITerm Y] getNet]]] - $own_delay}]
+    lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+    set node $leaf
+    set tap NULL
+    set tap_error inf
+    for {set level 0} {$level < $tap_levels} {incr level} {
+        set input [tree_input $node]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [clock_driver_of [$input getNet]]
+        if {$driver eq "NULL"} break
+        lassign [$driver getAvgXY] found x y
+        set reach [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set error [expr {abs([slow_clock_at $driver] - $wanted)}]
+        if {$reach <= $tap_reach_um && $error < $tap_error} {
+            set tap [$input getNet]
+            set tap_error $error
+        }
+        set node [$driver getInst]
+        if {![string match BUF* [[$node getMaster] getName]]} break
+    }
+    if {$tap ne "NULL" && $tap_error <= $tap_error_max_ps} {
+        lappend taps $gate $tap
+        dict incr tap_loads $tap
+    }
+}
+# A tap net that would take more than tap_loads_max gates gets a BUFx12 of its own for them instead, fed
+# beside the net's driver from the same net, so that it comes about as late as the tap net: with no such
+# buffer, 13 skid gate copies on one BUFx12 net read up to 75 ps of clock pin slew at TT at global route
+# (trial U5).
+set tap_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_buffers 0
+set gates_on [dict create]
+foreach {gate tap} $taps { dict lappend gates_on $tap $gate }
+set old_nets {}
+dict for {tap gates} $gates_on {
+    set target $tap
+    set driver [clock_driver_of $tap]
+    set parent NULL
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set parent [[tree_input [$driver getInst]] getNet]
+    }
+    if {[llength $gates] > $tap_loads_max && $parent ne "NULL"} {
+        incr tap_buffers
+        set buffer [odb::dbInst_create $block $tap_buffer_master clktap_$tap_buffers]
+        set target [odb::dbNet_create $block clktap_net_$tap_buffers]
+        $target setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $target
+        set xs {}
+        set ys {}
+        foreach gate $gates {
+            lassign [[$gate findITerm CLK] getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+    }
+    foreach gate $gates {
+        set input [$gate findITerm CLK]
+        lappend old_nets [$input getNet]
+        $input disconnect
+        $input connect $target
+    }
+}
+set removed_nets [dict create]
+set unloaded 0
+set nets [lsort -unique $old_nets]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $removed_nets $net]} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]]} continue
+    set driver [clock_driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set inst [$driver getInst]
+    set parent [[$inst findITerm A] getNet]
+    dict set removed_nets $net 1
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+    lappend nets $parent
+}
+puts "cts: [expr {[llength $taps] / 2}] gate copies fed from the register tree beside their launching leaves,\
+    $tap_buffers tap buffers, $unloaded gate tree buffers removed"
+estimate_parasitics -placement
+
 # SRAM CLOCKS
 # An SRAM holds its inputs for 50 ps at every corner, and its write data comes straight from registers.
 # Joined to a register's leaf, the SRAMs took about 2,500 delay buffers on those inputs. Each SRAM clock pin

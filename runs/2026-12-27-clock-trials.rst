@@ -307,3 +307,98 @@ paths the other way gave up (331 against 23). ``T3`` moved cells from the
 inputs and SRAMs to the paths between gates, and ``T4`` changed the sum by
 8. Only ``T2`` is in the flow (``flow/restitch.tcl``), and ``backend-15``
 is the first full run with it.
+
+Gate copies fed from the register tree: trials U1 to U6
+-------------------------------------------------------
+
+``backend-15`` (the flow with ``T2``'s reorder) read 1,825 hold cells at
+global route against the gate of 1,800: 966 between gated and free
+registers (346 from the ingress input registers to its skid registers, 171
+from the release's skid registers to its output registers, 183 between two
+gates of the release's rotator), 409 on inputs, 372 on scan links and 76 on
+SRAM write data. At global route the free registers' clocks came 14.0 ps
+later at SS than on placement estimates and the gated ones 9.3 ps later, so
+the paths from gated to free registers, 22 at the tree, took 228 cells.
+
+These trials feed a gate copy from the register tree when its registers
+capture, through at most three inverters or buffers, from free registers:
+on the ancestor net of the launching leaf whose arrival at SS plus the
+copy's own delay comes nearest that leaf's registers, within 25 ps.
+``backend-14``'s scan database, 4 threads; hold cells at the tree stage
+and, where run, at global route (``flow/groute.tcl`` on the trial's tree
+database), with the tree gate (``scripts/tree_gate.tcl``) at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against ``T2``
+     - Gates moved
+     - Hold cells, tree / global route
+     - Scan, inputs, between gates, SRAM at global route
+     - Worst clock pin slew at TT, tree / global route
+   * - ``U1``
+     - launching leaf feeds at least half of the copy's registers
+     - 16
+     - 1,352 / not run
+     - 
+     - not run
+   * - ``U2``
+     - no taps; reorder with 14 ps and 8 um for each ps
+     - 0
+     - 1,445 / not run
+     - 
+     - not run
+   * - ``U3``, ``U3m``
+     - at least a quarter (``U3m``: the same in ``flow/cts.tcl``)
+     - 75
+     - 1,366 / 1,568
+     - 432, 601, 408, 126
+     - 120.0 / 105.4 (37 and 54 pins over 57 ps)
+   * - ``U5``
+     - as ``U3``, tap driver within 30 um of the gate
+     - 52
+     - 1,324 / 1,415
+     - 399, 585, 389, 40
+     - 54.1 / 75.5 (16 pins over 57 ps)
+   * - ``U6``
+     - as ``U5``, at most 4 such gates on a tap net
+     - 23
+     - 1,344 / 1,776
+     - 
+     - 41.8 at global route
+   * - ``U7``
+     - as ``U6``, at most 6
+     - 29
+     - 1,357 / 1,929
+     - 
+     - not run
+   * - ``U8``
+     - as ``U5``; a tap net that would take more than 4 gates gets a
+       ``BUFx12`` for them, fed beside its driver
+     - 52 (3 tap buffers)
+     - 1,214 / 1,527
+     - 
+     - 52.8 / 53.8 (no pin over 57 ps)
+   * - ``V1``
+     - as ``U3``, and input leaves fed from higher in the tree
+     - 75
+     - 1,484 / not run
+     - 
+     - not run
+
+``U3`` and ``U5`` took the class between gates from 966 cells to about 400
+at global route, but the gates that they hung on the input registers' tree
+nets made those later, and the input class rose from 409 to about 600. In
+``U5`` 13 skid gate copies went onto one ``BUFx12`` net, which read 75 ps of
+clock pin slew at TT at global route. Retapping the input leaves higher
+(``V1``) landed them 8 to 16 ps off their target and cost hold cells.
+
+``U6`` and ``U7`` kept the slew by leaving most skid gates on the gate tree,
+and their global-route counts (1,776 and 1,929 from 1,344 and 1,357 at the
+tree) show again how far that stage moves the class between gates. ``U8``
+moved the same gates as ``U5`` and gave the crowded tap nets a buffer of
+their own: 1,214 hold cells at the tree and 1,527 at global route, setup
++0.6 ps at SS after the global-route repair, and 53.8 ps of clock pin
+slew at TT at worst there, so it passes both tree gates with room. Its
+taps are in ``flow/cts.tcl``; no run has routed them yet.
