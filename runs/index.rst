@@ -288,6 +288,15 @@ OpenROAD (cells and macros).
      - 0
      - not routed
      - 
+   * - ``backend-15``
+     - the flow at ``aa29609`` with the route retry of ``d3bd02f``; the tree's hold gate fails at global route, the rest run by hand past it
+     - +6.4 (final stage)
+     - 0.0
+     - +19.9 / +4.1 (final stage)
+     - 1,482 / 1,825 (1,940 final)
+     - 0
+     - 0 violations after detailed route (37 min)
+     - 
 
 Records:
 
@@ -311,6 +320,7 @@ Records:
 * ``rebuild-1.0``: :doc:`2026-12-27-release-1.0-measured`
 * clock trials: :doc:`2026-12-27-clock-trials`
 * ``backend-13`` and ``backend-14``: :doc:`2026-12-27-backend-13`
+* ``backend-15``: :doc:`2026-12-27-backend-15`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

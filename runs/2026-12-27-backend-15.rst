@@ -1,0 +1,95 @@
+Backend-15: the release 1.1 flow past its global-route gate
+===========================================================
+
+``backend-15`` is the flow at commit ``aa29609`` (the scan reorder by
+shared clock path, trial ``T2``) from the tree stage on, with the repair
+route's retry of commit ``d3bd02f`` (below). The stages up to the scan
+chains were taken by their digests from ``backend-14``'s build, whose
+inputs they share, and ``make`` rebuilt the rest at 8 threads (3 for the
+repair sessions).
+
+The tree passed its gate at the tree stage and failed it at global route
+(1,825 hold cells against 1,800), so ``make signoff`` stopped ahead of the
+detailed route, as the flow means it to. The run was then taken on past
+that gate by hand, to measure the rest of the flow on this tree: ``make -o
+build/flow/reports/tree_gate_groute.txt`` for the stages, then the sign-off
+command and each own script as ``make signoff`` runs them, also with
+``-o`` on that report (``tree-gate`` itself ran as it stands and fails).
+It is therefore a trial and signs off nothing. The tree of the committed
+flow (trial ``U8``, clock trials record) holds 1,527 hold cells at global
+route and has not been routed.
+
+Times
+-----
+
+Tree 12 minutes, its last session 1, global route 10, detailed route 37 (0
+violations), repair 51 after a restart (below: round 1 with 199 changed
+instances and a route of 26 minutes, round 2 with 2 and a route of 24),
+hold patch 25 (6 delay cells, 10 nets), final stage and GDS 7.
+
+The first repair round stopped after 30 minutes: its detailed route ended
+with ``DRT-1231`` on ``u_staging.low_pair_data[301]_reg/SI``, a pin that
+the round had not changed, without an access point. The route session of
+every repair and ECO round (``flow/eco_route.sh``) now records such a pin,
+takes its net's wires as well and runs the route again, up to five times;
+in the restarted repair the second attempt routed clean.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0 (``backend-11``)
+     - ``backend-15``
+   * - Hold cells at the tree / global route / final
+     - 2,878 / 3,198 / 3,299
+     - 1,482 / 1,825 / 1,940
+   * - Cells, spares and their ties aside, final
+     - 73,202
+     - 69,534 (72,184 with the 2,650 spares and ties)
+   * - Worst clock pin slew at TT, tree / global route (``make tree-gate``)
+     - 54.2 / not run
+     - 52.8 / 46.5
+   * - Setup at SS after global route
+     - +0.5
+     - +1.0
+   * - Setup at SS and hold at FF, final stage (``func``)
+     - +3.9 / +4.9 (sign-off)
+     - +6.4 / +4.1
+   * - Repair: changed instances, nets routed again, rounds
+     - 
+     - 199 and 303, then 2 and 4; hold patch 6 delay cells
+
+The final hold cells and cells were counted on ``final.odb`` by instance
+name (``hold*`` and ``hold_patch_*``; the ``spare_`` prefix; fillers, tap
+cells and macros aside) with a one-line query that is not in the
+repository; ``make recovery-targets`` had not run on this build when the
+record was written.
+
+At global route the hold cells split into 966 between gated and free
+registers (346 from the ingress input registers to its skid registers,
+171 from the release's skid registers to its output registers, 183 between
+two gates of the release's rotator), 409 on inputs, 372 on scan links and
+76 on SRAM write data (``make hold-classes`` at that stage); the scan links
+took 868 in ``backend-14``.
+
+Sign-off
+--------
+
+``signoff run signoff/rre.toml -j 8 --record`` started at 01:19 on the
+final database. When this record was written (02:10), 27 checks had passed
+(among them slack with 39 of 39 items, grid, ir, drc, lvs, gatesim, power,
+clocks with 16 of 16 and electrical) and the routing, goal and record
+checks were still running; ``frozen`` and ``antenna`` do not apply. The
+run's verdict and the ECO level on this database are not in this record.
+
+Layout
+------
+
+.. figure:: backend-15-layout.png
+
+   The final layout of ``backend-15`` (``reports/layout.png``, written by
+   ``flow/layout_png.py`` from the GDS).

@@ -15,7 +15,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off: `SIGNOFF PASS rre: 29 passed` and `SIGNOFF PASS rre_eco: 30 passed`, own scripts 9 of 9 and 7 of 7 |
-| 1.1 | not named | `backend-13` (`rre` only, a trial) | Not signed off; see "Release 1.1" |
+| 1.1 | not named | `backend-13`, `backend-15` (`rre` only, trials) | Not signed off; see "Release 1.1" |
 
 Release 1.0 stays the released design. It rebuilds from its commit: a
 clean `make flow` at `6b0b761` on a new machine gave every database of
@@ -56,18 +56,21 @@ and hold repair, on the frozen outline, with the same pins, pin order and
 clock latency, and adds spare cells for metal-only ECOs. The testbench and
 its workload are those of 1.0, so the power figures compare.
 
-Not named yet: the trial run `backend-13` routed the 1.1 tree to GDS and
-met the power goal, but the hold and cell targets are missed and no whole
-`make signoff` has run with the 1.1 flow (see "What is open").
+Not named yet: no tree of the 1.1 flow has passed both tree gates and been
+routed, and no whole `make signoff` has run with it. The trial runs
+`backend-13` and `backend-15` routed two earlier trees to GDS;
+`backend-15`'s tree failed its gate at global route (1,825 hold cells
+against 1,800) and was taken past it by hand to measure the rest of the
+flow (see "What is open" and the run record "Backend-15").
 
 | Figure | 1.0 (`backend-11`) | 1.1 target | Best so far | Run |
 |---|---|---|---|---|
 | `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 128.25 mW | `backend-13` |
 | `power_mw`, `rre_eco` | 137.3 | at most 131.0 | not run | |
-| Hold cells, final database | 3,299 | at most 2,000 | 2,850 (`backend-14`'s tree: 2,259 at global route, against 3,198 in 1.0) | `backend-13`, `backend-14` |
+| Hold cells, final database | 3,299 | at most 2,000 | 1,940 in `backend-15` (1,825 at global route, a tree that fails its gate); the committed tree, not routed: 1,527 at global route (trial `U8`) | `backend-15` |
 | Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 70,365 | `backend-13` |
 | Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 485.3 / 365.6 / 297.8 ps | `backend-13` |
-| Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 51.7 and 47.9 ps | `backend-14` |
+| Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 52.8 and 46.5 ps (`backend-15`); 52.8 and 53.8 ps (trial `U8`) | `backend-15` |
 | Spare cells | none | about 1% | 700 cells and 1,950 ties in 50 clusters | `backend-13` |
 | Outline | computed from the netlist | frozen at 341.28 x 203.04 um | frozen, with a check and negative cases; backend-13's floorplan database equals 1.0's byte for byte | `make check-floorplan-test` |
 
@@ -155,16 +158,22 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
 
-- Release 1.1 is not named. Its power goal is met in `backend-13`
-  (128.25 mW against at most 130.0 mW), but its hold cells (2,850
-  against 2,000) and cells (70,365 against 70,000) are not, and the tree of
-  the current flow fails its hold gate (1,961 and 2,259 hold cells at the
-  tree and at global route in `backend-14`, against 1,600 and 1,800), so
-  `make signoff` now stops ahead of the detailed route. The classes left
-  are scan links between leaves, paths between gated and free registers
-  (the tree builder puts the gate copies on a tree of their own, so those
-  paths share only the trunk), inputs and SRAM write data. Both items stand
-  in `signoff/pending` with their figures.
+- Release 1.1 is not named. No tree of the flow has yet passed both tree
+  gates and been routed. `backend-15` (the scan reorder by shared clock
+  path) held 1,482 hold cells at the tree and 1,825 at global route against
+  gates of 1,600 and 1,800, so `make signoff` stopped ahead of its detailed
+  route; taken past the gate by hand, it came to 1,940 hold cells on its
+  final database (counted by instance name). The tree stage now also feeds
+  the gate copies that capture from free registers from the register tree
+  (trial `U8`: 1,214 and 1,527 hold cells at the tree and global route,
+  53.8 ps of clock pin slew at TT), which no run has routed yet. Both items
+  stand in `signoff/pending` with their figures.
+- The repair route of `backend-15` stopped once with `DRT-1231` (a pin
+  without an access point on a net that the round had not changed); the
+  route session of every repair and ECO round now routes such a pin's net
+  again and retries, up to five times (`flow/eco_route.sh`), and the
+  restarted repair routed clean on its second attempt. No ECO level run has
+  used the retry yet.
 - `backend-13` ran before three fixes that the next run carries: the SRAM
   pins read up to 341 ps of clock slew at TT with a single buffer at the
   tree node, the hold patch crashed the timer when it found two endpoints,
