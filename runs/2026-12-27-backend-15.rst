@@ -63,11 +63,7 @@ Figures
      - 
      - 199 and 303, then 2 and 4; hold patch 6 delay cells
 
-The final hold cells and cells were counted on ``final.odb`` by instance
-name (``hold*`` and ``hold_patch_*``; the ``spare_`` prefix; fillers, tap
-cells and macros aside) with a one-line query that is not in the
-repository; ``make recovery-targets`` had not run on this build when the
-record was written.
+The final hold cells and cells are those of ``make cell-classes`` below.
 
 At global route the hold cells split into 966 between gated and free
 registers (346 from the ingress input registers to its skid registers,
@@ -79,12 +75,25 @@ took 868 in ``backend-14``.
 Sign-off
 --------
 
-``signoff run signoff/rre.toml -j 8 --record`` started at 01:19 on the
-final database. When this record was written (02:10), 27 checks had passed
-(among them slack with 39 of 39 items, grid, ir, drc, lvs, gatesim, power,
-clocks with 16 of 16 and electrical) and the routing, goal and record
-checks were still running; ``frozen`` and ``antenna`` do not apply. The
-run's verdict and the ECO level on this database are not in this record.
+``signoff run signoff/rre.toml -j 8 --record`` on the final database
+(01:19 to 02:11)::
+
+   SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures: ``power_mw`` 128.24 (goal at most 130.0), setup +6.4 ps and
+hold +4.1 ps at the worst corners, 58,871 timed endpoints, cell area
+10,476 um2. ``--record`` wrote them to this build's ``runs/signoff.csv``,
+which is not committed: the committed file keeps release 1.0's figures.
+The sign-off passes, but the tree failed its own gate at global route, so
+this run names nothing; the project's own scripts of the level were not
+all run on it, and the ECO level on this database is not in this record.
+
+``make cell-classes`` on the final database (``scripts/cell_classes.tcl``):
+45,139 logic, 12,872 scan flops, 1,940 hold cells, 5,511 repair buffers,
+1,437 port buffers, 1,849 clock tree buffers, 271 balance buffers, 30 SRAM
+clock buffers, 2 trunk buffers, 367 gate copies and 29 clock gates, 81 tie
+cells, 2,650 spare cells and ties: 72,184 cells without macros, taps and
+fill, 69,534 without the spares.
 
 Layout
 ------

@@ -65,10 +65,10 @@ flow (see "What is open" and the run record "Backend-15").
 
 | Figure | 1.0 (`backend-11`) | 1.1 target | Best so far | Run |
 |---|---|---|---|---|
-| `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 128.25 mW | `backend-13` |
+| `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 128.24 mW (`SIGNOFF PASS rre: 29 passed`, a tree that fails its own gate) | `backend-15` |
 | `power_mw`, `rre_eco` | 137.3 | at most 131.0 | not run | |
-| Hold cells, final database | 3,299 | at most 2,000 | 1,940 in `backend-15` (1,825 at global route, a tree that fails its gate); the committed tree, not routed: 1,527 at global route (trial `U8`) | `backend-15` |
-| Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 70,365 | `backend-13` |
+| Hold cells, final database | 3,299 | at most 2,000 | 1,940 in `backend-15` (1,825 at global route, a tree that fails its own gate); the committed tree, not routed: 1,527 at global route (trial `U8`) | `backend-15` |
+| Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 69,534 (`make cell-classes`) | `backend-15` |
 | Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 485.3 / 365.6 / 297.8 ps | `backend-13` |
 | Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 52.8 and 46.5 ps (`backend-15`); 52.8 and 53.8 ps (trial `U8`) | `backend-15` |
 | Spare cells | none | about 1% | 700 cells and 1,950 ties in 50 clusters | `backend-13` |
@@ -163,7 +163,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   path) held 1,482 hold cells at the tree and 1,825 at global route against
   gates of 1,600 and 1,800, so `make signoff` stopped ahead of its detailed
   route; taken past the gate by hand, it came to 1,940 hold cells on its
-  final database (counted by instance name). The tree stage now also feeds
+  final database (`make cell-classes`), 69,534 cells without the spares, and
+`SIGNOFF PASS rre: 29 passed` at 128.24 mW; as a run past a failed gate it
+names nothing. The tree stage now also feeds
   the gate copies that capture from free registers from the register tree
   (trial `U8`: 1,214 and 1,527 hold cells at the tree and global route,
   53.8 ps of clock pin slew at TT), which no run has routed yet. Both items
