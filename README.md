@@ -164,9 +164,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   gates of 1,600 and 1,800, so `make signoff` stopped ahead of its detailed
   route; taken past the gate by hand, it came to 1,940 hold cells on its
   final database (`make cell-classes`), 69,534 cells without the spares, and
-`SIGNOFF PASS rre: 29 passed` at 128.24 mW; as a run past a failed gate it
-names nothing. The tree stage now also feeds
-  the gate copies that capture from free registers from the register tree
+  `SIGNOFF PASS rre: 29 passed` at 128.24 mW; as a run past a failed gate
+  it names nothing. The tree stage now also feeds the gate copies that
+  capture from free registers from the register tree
   (trial `U8`: 1,214 and 1,527 hold cells at the tree and global route,
   53.8 ps of clock pin slew at TT), which no run has routed yet. Both items
   stand in `signoff/pending` with their figures.
