@@ -95,6 +95,13 @@ clock buffers, 2 trunk buffers, 367 gate copies and 29 clock gates, 81 tie
 cells, 2,650 spare cells and ties: 72,184 cells without macros, taps and
 fill, 69,534 without the spares.
 
+``make clock-arrivals`` and ``scripts/recovery_targets.sh`` on the same
+database (run by hand with ``-o`` on the gate's report, as the stages
+were): mean clk register arrival 484.2 / 365.7 / 298.2 ps at SS / TT / FF
+(release 1.0: 476.0 / 357.8 / 291.1, so +8.2 / +7.9 / +7.1 ps, inside the
+10 ps window), spread 83.1 / 67.1 / 59.3 ps; every recovery target passes
+(1,940 hold cells against 2,000, 69,534 cells against 70,000).
+
 Layout
 ------
 

@@ -69,7 +69,7 @@ flow (see "What is open" and the run record "Backend-15").
 | `power_mw`, `rre_eco` | 137.3 | at most 131.0 | not run | |
 | Hold cells, final database | 3,299 | at most 2,000 | 1,940 in `backend-15` (1,825 at global route, a tree that fails its own gate); the committed tree, not routed: 1,527 at global route (trial `U8`) | `backend-15` |
 | Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 69,534 (`make cell-classes`) | `backend-15` |
-| Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 485.3 / 365.6 / 297.8 ps | `backend-13` |
+| Mean clk register arrival, final, SS / TT / FF | 476.0 / 357.8 / 291.1 ps | within 10 ps of 1.0 | 484.2 / 365.7 / 298.2 ps | `backend-15` |
 | Clock pin slew at TT, tree and global route | 54.2 ps at the tree | at most 57 ps (gate) | 52.8 and 46.5 ps (`backend-15`); 52.8 and 53.8 ps (trial `U8`) | `backend-15` |
 | Spare cells | none | about 1% | 700 cells and 1,950 ties in 50 clusters | `backend-13` |
 | Outline | computed from the netlist | frozen at 341.28 x 203.04 um | frozen, with a check and negative cases; backend-13's floorplan database equals 1.0's byte for byte | `make check-floorplan-test` |
