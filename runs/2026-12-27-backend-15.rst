@@ -85,8 +85,26 @@ hold +4.1 ps at the worst corners, 58,871 timed endpoints, cell area
 10,476 um2. ``--record`` wrote them to this build's ``runs/signoff.csv``,
 which is not committed: the committed file keeps release 1.0's figures.
 The sign-off passes, but the tree failed its own gate at global route, so
-this run names nothing; the project's own scripts of the level were not
-all run on it, and the ECO level on this database is not in this record.
+this run names nothing.
+
+The level's own scripts ran after it, one ``make -o
+build/flow/reports/tree_gate_groute.txt CHECK`` each, as ``make signoff``
+runs them::
+
+   rre: SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, levels, faults, record; own scripts: 13 of 13 passed
+
+That count is not a pass of the tree gate: with ``-o`` on its global-route
+report, ``make tree-gate`` found both reports current and ran nothing, while
+the gate had failed at global route (1,825 hold cells against 1,800, the
+report left as ``tree_gate_groute.txt.failed``). The other twelve ran
+(``tree-gate-test`` with its two negative cases, ``recovery-targets`` with
+the figures below, the scan shift and four-state simulations, the cell
+mix, the floorplan check and its negative cases, the latency bound and its
+cases, and the hand-off views of ``rre``).
+
+The ECO level was being built on this database when the record was
+written (its first round: 52 changed instances, 25 nets routed again in 32
+minutes with 0 violations); ``rre_eco`` has no sign-off run on it here.
 
 ``make cell-classes`` on the final database (``scripts/cell_classes.tcl``):
 45,139 logic, 12,872 scan flops, 1,940 hold cells, 5,511 repair buffers,
