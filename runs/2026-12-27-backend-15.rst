@@ -102,9 +102,18 @@ the figures below, the scan shift and four-state simulations, the cell
 mix, the floorplan check and its negative cases, the latency bound and its
 cases, and the hand-off views of ``rre``).
 
-The ECO level was being built on this database when the record was
-written (its first round: 52 changed instances, 25 nets routed again in 32
-minutes with 0 violations); ``rre_eco`` has no sign-off run on it here.
+The ECO level on the kit update was then built on this database
+(``make -o`` as above, 01:19 to 03:27, its route waiting for the sign-off
+run's lock): round 1 swapped the 10 banned instances, repaired setup at SS
+from -10.7 to +5.1 ps and changed 52 instances, whose 25 nets routed again
+in 32 minutes with 0 violations (the route of 1.0's first ECO round took
+1,052 nets); round 2 changed 2 instances and routed 2 nets in 29 minutes.
+54 changed instances in all. The ECO's repair reports 3 slew misses at SS
+left after its electrical repair in both rounds (``slew 3`` in
+``eco.out``), which no sign-off run has judged. ``rre_eco`` has no
+sign-off run on this database: the run takes about 50 minutes and would
+not have ended inside this session, and the committed changed-instance
+list and ``[frozen]`` exception remain release 1.0's.
 
 ``make cell-classes`` on the final database (``scripts/cell_classes.tcl``):
 45,139 logic, 12,872 scan flops, 1,940 hold cells, 5,511 repair buffers,
