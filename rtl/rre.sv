@@ -113,6 +113,7 @@ module rre #(
   logic         rsp_tvalid_q;
   logic         err_valid_q;
   logic         access_valid;
+  logic         access_hold;
   logic         access_write;
   logic [7:0]   access_qp;
   logic [63:0]  access_write_data;
@@ -363,6 +364,7 @@ module rre #(
     .rd_data              (rd_data),
     .rd_check             (rd_check),
     .ctx_access_valid     (access_valid),
+    .ctx_access_hold      (access_hold),
     .ctx_access_write     (access_write),
     .ctx_access_qp        (access_qp),
     .ctx_access_write_data(access_write_data),
@@ -396,6 +398,7 @@ module rre #(
     .clk               (clk),
     .reset_n           (reset_n),
     .access_valid      (access_valid),
+    .access_hold       (access_hold),
     .access_write      (access_write),
     .access_qp         (access_qp),
     .access_write_data (access_write_data),

@@ -4,6 +4,7 @@ module rre_context (
   input  logic         reset_n,
 
   input  logic         access_valid,       // release, from flops
+  input  logic         access_hold,        // release, between its read and write-back
   input  logic         access_write,
   input  logic [7:0]   access_qp,
   input  logic [63:0]  access_write_data,
@@ -41,8 +42,9 @@ module rre_context (
   logic [63:0] ram_read_data;
 
   // MEMORY PORT
-  // The release never waits, so a register command takes a free cycle.
-  assign cmd_issue = cmd_valid && !cmd_busy && !access_valid;
+  // A register command takes a cycle that the release leaves free, outside the span from the release's
+  // context read to its write-back.
+  assign cmd_issue = cmd_valid && !cmd_busy && !access_valid && !access_hold;
 
   assign ram_enable     = access_valid || cmd_issue;
   assign ram_write      = access_valid ? access_write : cmd_write;

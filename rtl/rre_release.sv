@@ -26,6 +26,7 @@ module rre_release #(
   input  logic [63:0]  rd_check,
 
   output logic         ctx_access_valid,
+  output logic         ctx_access_hold,       // a context word is read and not yet written back
   output logic         ctx_access_write,
   output logic [7:0]   ctx_access_qp,
   output logic [63:0]  ctx_access_write_data,
@@ -242,9 +243,11 @@ module rre_release #(
 
   // CONTEXT PORT
   // The context and the error bits are read straight from the tag table
-  // output in RECORD. The MSN write-back of the last packet is done long
-  // before, so the two never meet on the port.
+  // output in RECORD. The MSN write-back after the decision rewrites the
+  // whole word read there, so a register command is held off through
+  // DECIDE, or a write that it made in between would be lost.
   assign ctx_access_valid      = state == RECORD || write_back_due;
+  assign ctx_access_hold       = state == DECIDE;
   assign ctx_access_write      = state != RECORD;
   assign ctx_access_qp         = state == RECORD ? tt_read_data[7:0] : record_qp;
   assign ctx_access_write_data = {context_msn_next, context_word[39:0]};

@@ -101,6 +101,10 @@ figure = "bench_throughput_gbps"   # workload run, 1.0 us host round trip
 min = 400
 
 [[goal]]
+figure = "bench_throughput_1p3us_gbps"   # the workload's traffic at a 1.3 us host round trip (1,430 cycles from a read on hrd_ to its first line on cpl_)
+min = 400
+
+[[goal]]
 figure = "bench_packet_cycles"     # first to last beat of a 4 KB packet, inclusive
 max = 65
 
