@@ -63,13 +63,13 @@
       "+test=random +seed=2",
       "+test=backpressure",
       "+test=poison",
-      "+test=poison_long",
       "+test=ecc",
       "+test=registers",
       "+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_handshake +verilator+rand+reset+2 +verilator+seed+5",
       "+test=short_packets",
-      "+test=tags"
+      "+test=tags",
+      "+test=workload_1p3us"
     ]
   },
   "spec": "doc/interface.rst",

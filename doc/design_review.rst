@@ -152,7 +152,7 @@ names the testbench run or flow run that covers the case (see
      - The epoch is sampled once, when the request is accepted at ``desc_``,
        and written into all its tags. A clear advances the epoch only when the
        error bit is set.
-     - Bench run ``poison_long``: a long READ whose first packet is poisoned,
+     - Bench run ``poison``, second phase: a long READ whose first packet is poisoned,
        with the clear while it is still being cut and other queue pairs
        running, and the message model's counterexample for an epoch stamped
        at issue. In the same run, three more READs of that queue pair wait

@@ -249,9 +249,10 @@ Resets
 domain. Both are active low, asserted asynchronously and released through
 two-stage synchronizers inside the block, so the top needs no timing
 relation between a reset's release and either clock. Each reset must be held
-low for at least 20 ns, four ``reg_clk`` cycles. What each reset clears, the
-quiet period of 2,048 ``clk`` cycles after ``rst_n`` and the first transfer
-after it are given in the interface, section Resets.
+low for at least 20 ns, four ``reg_clk`` cycles. What each reset clears and the
+first transfers after it are given in the interface, section Resets, and the
+quiet period of 2,048 ``clk`` cycles after ``rst_n`` in its section Host
+reads.
 
 On assertion, the handshake outputs (``desc_ready``, ``cpl_tready``,
 ``hrd_valid``, ``rsp_tvalid``, ``err_valid``, ``reg_ack``) are forced low

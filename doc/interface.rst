@@ -150,12 +150,12 @@ A request of one packet is sent as an Only packet, a longer one as First,
 Middle and Last packets. A zero-length request gives one Only packet with no
 payload.
 
-The intake holds four requests. ``desc_ready`` is low while the intake is
-full, while ``CTRL.enable`` is 0, and while ``rst_n`` is asserted. When a
-request is accepted, the block samples the queue pair's enable bit and its
-error epoch (see `Errors and draining`_). A request for a queue pair whose
-enable bit is 0 is dropped at once, sends nothing, issues no host read and
-counts in ``CNT_DESC_DROPPED``.
+The intake holds four requests besides the one being cut. ``desc_ready`` is
+low while the intake is full, while ``CTRL.enable`` is 0, and while ``rst_n``
+is asserted. When a request is accepted, the block samples the queue pair's
+enable bit and its error epoch (see `Errors and draining`_). A request for a
+queue pair whose enable bit is 0 is dropped at once, sends nothing, issues no
+host read and counts in ``CNT_DESC_DROPPED``.
 
 Host reads
 ~~~~~~~~~~
@@ -168,15 +168,20 @@ one 9. A line at a packet boundary is read by both packets.
 
 Each read gets the next tag in circular order (0, 1, ..., ``TAGS``-1, 0,
 ...), where ``TAGS`` is 128. A zero-length request takes one tag and issues
-no read. At most ``TAG_LIMIT`` tags are outstanding. A tag is outstanding
-from its issue until its packet has been sent or drained, which happens only
-after every line of it has landed. Host reads leave in the order of the
-packets, and the packets in the order of the requests.
+no read. At most ``TAG_LIMIT`` tags are outstanding. Host reads leave in
+the order of the packets, and the packets in the order of the requests.
+
+A tag is outstanding from its issue until it is freed, which is never before
+all lines of its packet have landed. A tag is freed at its last staging read.
+A zero-length tag, and the tags of an Acknowledge or of a drained packet, are
+freed at the release's decision on the packet. The last tag of a packet is
+thus freed up to 7 cycles with ``rsp_tready`` high, and longer under a stall,
+before the packet's last beat leaves. ``OUTSTANDING`` can therefore read 0 and
+``STATUS.idle`` 1 while the last beats are still in the output pipeline.
 
 For ``2,048`` cycles after ``rst_n`` ends (the quiet period, 1.86 us) no host
-read is issued. The host must return every completion within 2,048 cycles of
-its read, so that no completion of a read issued before a reset arrives after
-the quiet period.
+read is issued. Every completion of a read issued before ``rst_n`` must
+arrive before the quiet period that follows it ends.
 
 Completions
 ~~~~~~~~~~~
@@ -190,7 +195,8 @@ A completion line is discarded and counted in ``CNT_CPL_DISCARDED`` when it
 arrives during the quiet period, or when its tag is not outstanding or has
 already received all its lines. Discarded lines are still accepted on the
 link. ``cpl_tready`` can be low for a cycle or more when the staging store is
-busy, and is low while ``rst_n`` is asserted.
+busy, and for as long as a stall on ``rsp_`` holds the release. It is low
+while ``rst_n`` is asserted.
 
 Response packets
 ~~~~~~~~~~~~~~~~
@@ -268,7 +274,8 @@ A word with an uncorrectable error counts in ``CNT_ECC_UNCORRECTABLE``.
 * Poison. When the packet at the head of the release has a line that arrived
   poisoned, the block sends one Acknowledge packet in its place (16 bytes,
   one beat, OpCode 0x11, the packet's PSN, syndrome 0x63), puts the queue pair
-  in error and sends one event with cause 1.
+  in error and sends one event with cause 1. Its lines are not read from
+  staging and count in no ECC counter.
 * Uncorrectable word. When a line read for a started packet holds an
   uncorrectable word, the first output beat that carries any byte of that
   line is the packet's last. It has ``rsp_tlast`` and ``rsp_stomp`` set,
@@ -282,11 +289,10 @@ A word with an uncorrectable error counts in ``CNT_ECC_UNCORRECTABLE``.
 * Draining. A packet is drained when, at the head, its queue pair is in
   error or its request's epoch differs from the queue pair's current epoch.
   Draining wins over poison, so a poisoned packet that is due to drain sends
-  no Acknowledge and no event.
-  Its tags are freed once all their lines have landed, with no staging read
-  and no output, and it counts in ``CNT_DRAINED``. Packets of other queue
-  pairs keep their order and are not delayed beyond the head's wait for its
-  lines.
+  no Acknowledge and no event. Its tags are freed at the head once all
+  their lines have landed, with no staging read and no output, and it counts
+  in ``CNT_DRAINED``. Packets of other queue pairs keep their order and are
+  not delayed beyond the head's wait for its lines.
 * Clearing. Writing a queue pair number to ``QP_CLEAR`` clears its error
   bit. If the bit was set, the queue pair's 2-bit epoch advances by one.
   A request takes the epoch that stands when it is accepted at ``desc_``, so
@@ -320,7 +326,8 @@ Registers
 
 All registers are 32 bits. Unlisted addresses and unused bits read as 0,
 and writes to them are ignored.
-Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
+Counters are 32 bits, wrap, reset to 0, and are cleared by any write. An
+event that meets the clearing write is counted after the clear.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +354,7 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
      - 3
      - Bit 0 ``quiet``: the quiet period after ``rst_n`` is running. Bit 1
        ``idle``: no request in the intake or being cut, and no tag
-       outstanding.
+       outstanding. It does not wait for the beats in the output pipeline.
    * - 0x000C
      - ``TAG_LIMIT``
      - RW
@@ -445,7 +452,7 @@ Counters are 32 bits, wrap, reset to 0, and are cleared by any write.
      - ``CNT_DRAINED``
      - RC
      - 0
-     - Packets drained.
+     - Packets drained. A stomped packet counts in ``CNT_STOMPS`` only.
    * - 0x0064
      - ``CNT_ECC_CORRECTED``
      - RC
@@ -511,14 +518,15 @@ crossing at that moment.
   reset is asserted. While either reset is asserted or being synchronized,
   ``reg_ack`` is low.
 * An access that is in flight when either reset is asserted is dropped and
-  never acknowledged, and never performed later. After a reset of the
-  ``clk`` domain alone, the port takes a new access only once it has seen
-  ``reg_req`` low, so a master that kept ``reg_req`` high must lower it and
-  start again. A master that starts an access in the first ``reg_clk`` cycle
-  after a reset ends gets it performed once both domains are out of reset.
-* The first ``desc_`` transfer can happen in the third ``clk`` cycle after
-  ``rst_n`` ends. Completions are accepted from then on and discarded during
-  the quiet period.
+  never acknowledged, and never performed later. After either reset, the
+  port takes a new access only once it has seen ``reg_req`` low, so a master
+  that kept ``reg_req`` high must lower it and start again. A master that
+  starts an access in the first ``reg_clk`` cycle after a reset ends gets it
+  performed once both domains are out of reset, unless a reset is asserted
+  again before the access is acknowledged, which drops it as above.
+* The first completion can be taken at the fourth rising ``clk`` edge after
+  ``rst_n`` rises, and is discarded during the quiet period. ``desc_ready``
+  stays low until ``CTRL.enable`` is written to 1.
 
 Where requests meet
 -------------------
@@ -532,9 +540,9 @@ Where requests meet
    * - One queue pair, several requests
      - Served in acceptance order. The block does not check PSN continuity.
    * - A tag
-     - Reissued only after its packet was sent or drained, which is after its
-       last line landed. A line for a tag that is not outstanding, or that has
-       all its lines, is discarded and counted.
+     - Reissued only after it is freed (see `Host reads`_). A line for a tag
+       that is not outstanding, or that has all its lines, is discarded and
+       counted.
    * - Lines of several tags
      - Any interleaving is accepted. Each line lands at its tag and its place
        in that tag's order of arrival.

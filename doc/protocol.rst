@@ -154,9 +154,9 @@ first tag (tag 0) is issued and ``rst_n`` resets the block while the host
 still owes its line. A new request is accepted, the quiet period ends, and
 tag 0 is issued again for it. The old line arrives first and lands on the new
 tag 0 as its only line. The new line then finds tag 0 full and is discarded,
-so the packet would carry the old data. Fix adopted: the quiet period must
-outlast every host round trip (the 2,048-cycle count), and the interface
-specification requires the host to return every completion within it.
+so the packet would carry the old data. Fix adopted: no read is issued for 2,048 cycles after a
+reset, and the interface specification requires every completion of a read
+issued before the reset to arrive before that quiet period ends.
 
 Limit below one packet's tags (``limit_below_packet``, limit 1). QP 0's
 packet needs two tags. The first is issued and lands, the limit stops the
@@ -215,8 +215,10 @@ What it leaves out:
   checked by the RTL assertion on the release.
 * Poison, NAK, stomp and draining, which the message model covers. A drained
   tag is freed at the head with no staging read, which adds no new access.
-* Register commands on the context port. They only take cycles the release
-  leaves free.
+* Register commands on the context port. The release holds them off from
+  its context read in RECORD to its MSN write-back, and the model joins that
+  read and the decision in one step, so it has no cycle in that span. The
+  hold is checked by the second phase of the bench run ``short_packets``.
 * A lower bound on the host round trip. Lines may come back the cycle after
   the read, which covers the real 1 us and more.
 * The ECC value and the rotation of bytes.
@@ -361,8 +363,10 @@ it.
        against the ingress write.
    * - Context write-back
      - context read data
-     - MSN plus one for a Last or Only packet, at the edge after its start
-     - No start in this cycle. A register command waits for a free cycle.
+     - MSN plus one for a Last or Only packet, written back whole at the
+       edge after its decision
+     - No start in this cycle. A register command waits from the context
+       read to the write-back, because the write-back would overwrite it.
    * - Stage 1, read and row group mux
      - macro output of the group read at the previous edge
      - stage 1 register, MSN register for the packet's first beat

@@ -151,10 +151,13 @@ so a tag is issued every 11.3 or 10.0 cycles. A packet of 65 beats carries
 63.0 bytes a cycle, so the response link is busy 72% of the time at the
 target rate.
 
-A tag is held from its issue to the end of its packet's staging reads. For
-tag *i* of a packet of *n* tags issued every *d* cycles this is the round trip
-*T*, plus the wait for the packet's last tag, (*n*-1-*i*) *d*, plus about 65
-cycles of streaming, so the average hold is *T* + (*n*-1) *d*/2 + 65.
+The host round trip *T* runs from a read's transfer on ``hrd_`` to its first
+line's transfer on ``cpl_``. A tag is held from its issue to its last staging
+read, which is at the latest the end of its packet's staging reads, and we
+size for that bound. For tag *i* of a packet of *n* tags issued every *d*
+cycles it is *T*, plus the wait for the packet's last tag, (*n*-1-*i*) *d*,
+plus about 65 cycles of streaming, so the average hold is at most
+*T* + (*n*-1) *d*/2 + 65.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +180,17 @@ Only 120 to 128 tags meet the target for unaligned traffic at a 1.0 us round
 trip, so ``TAGS`` is 128, the most that the 7-bit tag allows. One tag costs
 about 30 cells, so the range moves the cell count by under 0.5%. The staging
 store holds 8 lines of 64 bytes for every tag, 1,024 lines in all.
+
+The target is missed at the longest round trip that the NIC allows, 1.3 us
+(*T* = 1,430 cycles). The hold above then needs about 136 tags for aligned
+and 153 for unaligned traffic, more than the 7-bit tag gives. The limit does
+not rest on the hold model alone: a tag's eight lines of staging are
+reserved from its issue, so at most 64 KB can be in flight, while 400 Gb/s
+over 1,430 cycles is 65 KB before the wait for a packet's last tag and its
+streaming are added. Meeting it would take more tags and more staging than
+the requirements' 96 to 128 tags and the twelve staging macros. The
+workload's traffic at that round trip (bench run ``workload_1p3us``) gives
+328.4 Gb/s.
 
 The outstanding-tag limit never goes below 9, the most tags that one packet
 takes, because a packet starts only when all its tags have landed.
@@ -671,10 +685,12 @@ cells. A cluster of 14 spares takes each function at its share, rounded.
   count of the function, which ``scripts/cell_mix.tcl`` reports apart.
 
 Rails are on M1 and M2, straps on M5 and M6 cover the macros' M4 supply
-pins, and the mesh climbs to M9. The grid is fed as the NIC's bump map feeds
-it, one VDD and one VSS bump every 50 um in each direction, and each bump is
-modeled by the points of the M9 straps under its 16 um pad. At 2.5% of the
-supply the drop limit is 17.5 mV at 0.7 V.
+pins, and the mesh climbs to M9. The requirements give no bump map, so we
+assume one: a VDD and a VSS bump every 50 um in each direction, each modeled
+by the points of the M9 straps under its 16 um pad as an ideal source. At
+2.5% of the supply the drop limit is 17.5 mV at 0.7 V. The drops of the
+levels add, so the limit must be shared with the NIC level. No share has
+been agreed, and the block is held to the whole 2.5% on these sources.
 
 The tag table has a grid of its own, with M5 straps at 1.08 um over it in
 place of the core pitch of 5.4 um. In run ``backend-6`` it drew 7.6 mW

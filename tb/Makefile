@@ -13,7 +13,7 @@ MODEL_FILES := $(wildcard $(ROOT)/tb/macros/*.sv) $(wildcard $(ROOT)/tb/cells/*.
 
 RUNS := $(shell cd $(ROOT) && python3 -c 'import json; print("|".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 ifeq ($(strip $(RUNS)),)
-RUNS := +test=workload|+test=random +seed=1|+test=random +seed=2|+test=backpressure|+test=poison|+test=poison_long|+test=ecc|+test=registers|+test=reset_traffic|+test=reset_handshake
+RUNS := +test=workload|+test=random +seed=1|+test=random +seed=2|+test=backpressure|+test=poison|+test=ecc|+test=registers|+test=reset_traffic +verilator+rand+reset+2 +verilator+seed+7|+test=reset_handshake +verilator+rand+reset+2 +verilator+seed+5|+test=short_packets|+test=tags|+test=workload_1p3us
 endif
 
 .PHONY: all build run clean

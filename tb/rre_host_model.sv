@@ -31,7 +31,7 @@ module rre_host_model (
   } line_t;
 
   // SETTINGS
-  int round_trip = 1100;                 // cycles from the read to its first line
+  int round_trip = 1100;                 // cycles from the read to its first line, one less than at the ports
   int jitter = 0;                        // extra random cycles per read
   int spacing = 0;                       // least cycles between the first lines of reads, in issue order
   int ready_percent = 100;               // hrd_ready

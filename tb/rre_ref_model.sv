@@ -138,6 +138,24 @@ package rre_ref_model;
   bit context_known[256];
   int unsigned counters[COUNTERS];
 
+  // context write under traffic, for one queue pair at a time
+  bit switch_open;
+  bit [7:0] switch_qp;
+  bit switch_taken;                            // a packet has carried the new context
+  longint switch_request_cycle;
+  longint switch_ack_cycle;
+  bit [23:0] switch_old_dest;
+  bit [15:0] switch_old_pkey;
+  bit [23:0] switch_old_msn;
+  bit [23:0] switch_new_dest;
+  bit [15:0] switch_new_pkey;
+  bit [23:0] switch_new_msn;
+  int switch_old_packets;
+  int switch_new_packets;
+  int switch_after_ack;
+  longint reg_ack_cycle;                       // clk cycle in which reg_ack last rose
+  bit [23:0] sent_msn[256];                    // MSN as left by the packets started on rsp_
+
   // statistics for the workload figures
   longint payload_bytes_seen;
   int largest_full_packet_cycles;
@@ -556,6 +574,115 @@ package rre_ref_model;
                      packets[p].addr, packets[p].bytes, packets[p].opcode);
   endfunction
 
+  // CONTEXT WRITE UNDER TRAFFIC
+  // A CTX_CMD write lands in the context memory somewhere between its request and its acknowledge, so
+  // a packet of its queue pair that starts in between may carry the old or the new context. Each
+  // context keeps its own MSN chain. Once one packet has carried the new context no later one carries
+  // the old, and every packet that starts after reg_ack rose carries the new. The header fields of that
+  // queue pair are chosen here, at the packet's first beat, because the beats were built at its decision.
+  function automatic void open_context_switch();
+    switch_open = 1;
+    switch_qp = ctx_qp;
+    switch_taken = 0;
+    switch_request_cycle = cycle;
+    switch_ack_cycle = -1;
+    switch_old_dest = context_dest[ctx_qp];
+    switch_old_pkey = context_pkey[ctx_qp];
+    switch_old_msn = sent_msn[ctx_qp];
+    switch_new_dest = ctx_dest;
+    switch_new_pkey = ctx_pkey;
+    switch_new_msn = ctx_msn;
+    switch_old_packets = 0;
+    switch_new_packets = 0;
+    switch_after_ack = 0;
+  endfunction
+
+  // Called with no packet of the queue pair left to send.
+  function automatic void close_context_switch();
+    if (!switch_open)
+      return;
+    switch_open = 0;
+    context_dest[switch_qp] = switch_new_dest;
+    context_pkey[switch_qp] = switch_new_pkey;
+    context_msn[switch_qp] = switch_new_msn;
+    sent_msn[switch_qp] = switch_new_msn;
+    context_known[switch_qp] = 1;
+  endfunction
+
+  function automatic bit [511:0] with_context(bit [511:0] data, bit [23:0] dest, bit [15:0] pkey, bit [23:0] msn,
+                                              bit aeth);
+    data[8*2 +: 8] = pkey[15:8];
+    data[8*3 +: 8] = pkey[7:0];
+    data[8*5 +: 8] = dest[23:16];
+    data[8*6 +: 8] = dest[15:8];
+    data[8*7 +: 8] = dest[7:0];
+    if (aeth) begin
+      data[8*13 +: 8] = msn[23:16];
+      data[8*14 +: 8] = msn[15:8];
+      data[8*15 +: 8] = msn[7:0];
+    end
+    return data;
+  endfunction
+
+  function automatic string context_text(bit [23:0] dest, bit [15:0] pkey, bit [23:0] msn, bit aeth);
+    return aeth ? $sformatf("DestQP %h P_Key %h MSN %h", dest, pkey, msn) : $sformatf("DestQP %h P_Key %h", dest, pkey);
+  endfunction
+
+  function automatic void start_packet(int p, ref beat_t beat, input bit [511:0] data);
+    byte unsigned opcode = beat.data[7:0];
+    bit aeth = opcode != OP_MIDDLE;
+    bit ends = opcode == OP_LAST || opcode == OP_ONLY;
+    bit [23:0] old_msn;
+    bit [23:0] new_msn;
+    bit [511:0] old_data;
+    bit [511:0] new_data;
+    bit [511:0] fields;
+    bit old_allowed;
+    bit new_allowed;
+    bit old_fits;
+    bit new_fits;
+    bit [7:0] qp = packets[p].qp;
+
+    if (!(switch_open && qp == switch_qp)) begin
+      if (ends && (packets[p].outcome == SENT || packets[p].outcome == STOMPED))
+        sent_msn[qp] = {beat.data[8*13 +: 8], beat.data[8*14 +: 8], beat.data[8*15 +: 8]};
+      return;
+    end
+
+    ends &= packets[p].outcome == SENT || packets[p].outcome == STOMPED;
+    old_msn = switch_old_msn + 24'(ends);
+    new_msn = switch_new_msn + 24'(ends);
+    old_data = with_context(beat.data, switch_old_dest, switch_old_pkey, old_msn, aeth);
+    new_data = with_context(beat.data, switch_new_dest, switch_new_pkey, new_msn, aeth);
+    fields = with_context('0, '1, '1, '1, aeth);
+    old_fits = (data & fields) == (old_data & fields);
+    new_fits = (data & fields) == (new_data & fields);
+    old_allowed = !switch_taken && (switch_ack_cycle < 0 || cycle <= switch_ack_cycle);
+    new_allowed = cycle > switch_request_cycle;
+
+    if (beat.check_data && new_fits && new_allowed || !beat.check_data && switch_taken) begin
+      beat.data = new_data;
+      switch_taken = 1;
+      switch_new_msn = new_msn;
+      switch_new_packets++;
+    end else if (beat.check_data && old_fits && old_allowed || !beat.check_data) begin
+      beat.data = old_data;
+      switch_old_msn = old_msn;
+      switch_old_packets++;
+    end else begin
+      beat.data = old_allowed ? old_data : new_data;
+      fail($sformatf("%s starts %0s and carries %s, expected %s%s", packet_name(p),
+                     switch_ack_cycle >= 0 ? $sformatf("%0d cycles after the CTX_CMD write's reg_ack", cycle - switch_ack_cycle)
+                                           : $sformatf("%0d cycles after the CTX_CMD write was requested", cycle - switch_request_cycle),
+                     context_text({data[8*5 +: 8], data[8*6 +: 8], data[8*7 +: 8]}, {data[8*2 +: 8], data[8*3 +: 8]},
+                                  {data[8*13 +: 8], data[8*14 +: 8], data[8*15 +: 8]}, aeth),
+                     old_allowed ? {"the old context ", context_text(switch_old_dest, switch_old_pkey, old_msn, aeth), " or "} : "",
+                     {"the new context ", context_text(switch_new_dest, switch_new_pkey, new_msn, aeth)}));
+    end
+    if (switch_ack_cycle >= 0 && cycle > switch_ack_cycle)
+      switch_after_ack++;
+  endfunction
+
   function automatic void on_rsp(bit [511:0] data, bit [63:0] keep, bit last, bit stomp);
     beat_t beat;
     int p;
@@ -566,6 +693,8 @@ package rre_ref_model;
     end
     beat = expected_beats.pop_front();
     p = beat.packet;
+    if (beat.beat == 0 && packets.exists(p))
+      start_packet(p, beat, data);
     if (keep != beat.keep || last != beat.last)
       fail($sformatf("%s beat %0d: expected keep %h last %b, seen keep %h last %b",
                      packet_name(p), beat.beat, beat.keep, beat.last, keep, last));
@@ -696,6 +825,10 @@ package rre_ref_model;
         context_pkey[ctx_qp] = ctx_pkey;
         context_msn[ctx_qp] = ctx_msn;
         context_known[ctx_qp] = 1;
+        if (switch_open && switch_qp == ctx_qp)
+          switch_ack_cycle = reg_ack_cycle;
+        else
+          sent_msn[ctx_qp] = ctx_msn;
       end
     end else if (a >= ADDR_COUNTERS && a < ADDR_COUNTERS + 4 * COUNTERS) begin
       counters[(a - ADDR_COUNTERS) >> 2] = 0;

@@ -246,6 +246,7 @@ module rre_tb;
   int events_seen[256];
   int events_total = 0;
   longint first_beat_cycle = -1;
+  longint packets_started = 0;
   bit ctrl_write_busy = 0;
 
   always @(posedge clk) begin
@@ -280,6 +281,8 @@ module rre_tb;
       if (rsp_tvalid && rsp_tready) begin
         if (first_beat_cycle < 0)
           first_beat_cycle = cycle;
+        if (!in_packet)
+          packets_started++;
         rre_ref_model::on_rsp(rsp_tdata, rsp_tkeep, rsp_tlast, rsp_stomp);
         in_packet = !rsp_tlast;
         last_activity = cycle;
@@ -312,9 +315,39 @@ module rre_tb;
     previous_rsp = {rsp_tdata, rsp_tkeep, rsp_tlast, rsp_stomp};
   end
 
+  // HOST ROUND TRIP
+  // Cycles from a read's transfer on hrd_ to its first line's transfer on cpl_.
+  longint read_issue_cycle[TAGS];
+  bit read_waiting[TAGS];
+  longint round_trip_least = -1;
+  longint round_trip_most = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      foreach (read_waiting[t])
+        read_waiting[t] = 0;
+    end else begin
+      if (cpl_tvalid && cpl_tready && read_waiting[cpl_tuser[6:0]]) begin
+        automatic longint trip = cycle - read_issue_cycle[cpl_tuser[6:0]];
+        read_waiting[cpl_tuser[6:0]] = 0;
+        if (round_trip_least < 0 || trip < round_trip_least)
+          round_trip_least = trip;
+        if (trip > round_trip_most)
+          round_trip_most = trip;
+      end
+      if (hrd_valid && hrd_ready) begin
+        read_issue_cycle[hrd_tag] = cycle;
+        read_waiting[hrd_tag] = 1;
+      end
+    end
+  end
+
   // REGISTER PORT MONITOR
   logic previous_ack = 0;
   int reg_edges_out_of_reset = 0;
+
+  always @(posedge reg_ack)
+    rre_ref_model::reg_ack_cycle = rre_ref_model::cycle;
 
   // Two reg_clk edges after either reset ends the synchronizers still hold the handshake.
   always @(posedge reg_clk) begin
@@ -518,7 +551,8 @@ module rre_tb;
   int generate_first_qp = 0;
   int generate_qps = 16;
   int generate_depth = 2;
-  int generate_mode = 0;                       // 0 workload, 1 random, 2 long, 3 short, 4 up to 1500 bytes
+  int generate_mode = 0;                       // 0 workload, 1 random, 2 long, 3 short, 4 up to 1500 bytes, 5 fixed
+  int generate_length = -1;                    // mode 5 length, -1 for 0 to 48 bytes
   bit qp_paused[256];
 
   initial begin
@@ -538,6 +572,8 @@ module rre_tb;
             send_read(qp, random_addr($urandom_range(1)), 4096 + $urandom_range(12288));
           end else if (generate_mode == 3) begin
             send_read(qp, random_addr(0), $urandom_range(2) == 0 ? 0 : 1 + $urandom_range(150));
+          end else if (generate_mode == 5) begin
+            send_read(qp, random_addr(0), generate_length < 0 ? $urandom_range(48) : generate_length);
           end else begin
             send_read(qp, random_addr(0), $urandom_range(7) == 0 ? 0 : 1 + $urandom_range(1500));
           end
@@ -576,12 +612,47 @@ module rre_tb;
     $finish;
   endfunction
 
+  // PHASES
+  // A run of several phases waits for the previous one to drain and sets every knob back to its value at
+  // time 0, so that each phase meets the settings it had as a run of its own.
+  task automatic next_phase(input string name);
+    wait_idle();
+    generate_on = 0;
+    generate_first_qp = 0;
+    generate_qps = 16;
+    generate_depth = 2;
+    generate_mode = 0;
+    generate_length = -1;
+    foreach (qp_paused[qp])
+      qp_paused[qp] = 0;
+    desc_gap_percent = 0;
+    rsp_ready_percent = 100;
+    rsp_stall_permille = 0;
+    stall_position_on = 0;
+    stall_limit = 30000;
+
+    host.round_trip = 1100;
+    host.jitter = 0;
+    host.spacing = 0;
+    host.ready_percent = 100;
+    host.pick_window = 1;
+    host.bursty = 0;
+    host.excess_permille = 0;
+    host.poison_permille = 0;
+    host.hold = 0;
+    host.allow = 0;
+    host.read_budget = -1;
+    host.late_old = 0;
+    host.ready_waits = 0;
+    $display("phase %s from cycle %0d", name, cycle);
+  endtask
+
   // TEST: WORKLOAD
-  task automatic test_workload();
+  task automatic test_workload(input int round_trip, input string figure, input int port_round_trip = 0);
     longint window_start;
     longint bytes_start;
     real gbps;
-    host.round_trip = 1100;
+    host.round_trip = round_trip;
     host.pick_window = 4;
     start_block(0, 16);
     generate_mode = 0;
@@ -598,8 +669,12 @@ module rre_tb;
     wait_idle();
     check_counters();
     check_idle_registers();
-    $display("FIGURE throughput_gbps %0.1f", gbps);
-    $display("FIGURE packet_cycles %0d", rre_ref_model::largest_full_packet_cycles);
+    $display("host round trip %0d to %0d cycles", round_trip_least, round_trip_most);
+    if (port_round_trip > 0 && round_trip_least != port_round_trip)
+      fail($sformatf("bench: shortest host round trip %0d cycles, expected %0d", round_trip_least, port_round_trip));
+    $display("FIGURE %s %0.1f", figure, gbps);
+    if (figure == "throughput_gbps")
+      $display("FIGURE packet_cycles %0d", rre_ref_model::largest_full_packet_cycles);
   endtask
 
   // TEST: RANDOM TRAFFIC
@@ -886,7 +961,7 @@ module rre_tb;
     // long request failing at its first packet, cleared while it is still being cut
     send_poisoned(5, poison_addr(0), 262144, 0);
     send_read(5, poison_addr(0), 4096);
-    wait_event(5, 1);
+    wait_event(5, events_seen[5] + 1);
     if (rre_ref_model::pending_reads_of_qp(5) <= 9)
       fail("bench: the long request was cut completely before its error was cleared");
     else
@@ -1572,6 +1647,212 @@ module rre_tb;
     check_idle_registers();
   endtask
 
+  // TEST: CONTEXT WRITES UNDER SHORT PACKETS
+  // Queue pair 4 alone streams short Only packets, so the release keeps reading its context and writing
+  // the MSN back. CTX_CMD writes start at a swept delay after a packet's first beat, and the
+  // packets around each write and a read of the context check that the write lands.
+  task automatic context_command(input bit [23:0] dest, input bit [15:0] pkey, input bit [23:0] msn,
+                                 input real delay_ns, output bit ok);
+    bit [31:0] data;
+    longint started_before;
+    reg_write(ADDR_CTX_QP, 4);
+    reg_write(ADDR_CTX_DEST_QP, dest);
+    reg_write(ADDR_CTX_PKEY, pkey);
+    reg_write(ADDR_CTX_MSN, msn);
+    started_before = packets_started;
+    while (packets_started == started_before)
+      @(posedge clk);
+    #(delay_ns);
+    rre_ref_model::open_context_switch();
+    reg_access(1, ADDR_CTX_CMD, 2, data, ok, 0, 1);
+  endtask
+
+  task automatic test_context_write();
+    int rounds = 48;
+    int old_packets = 0;
+    int early_packets = 0;
+    bit [23:0] dest = 24'hE2C451;
+    bit [15:0] pkey = 16'hACCA;
+    bit ok;
+    host.round_trip = 0;
+    host.jitter = 2;
+    host.pick_window = 4;
+    stall_limit = 4000;
+
+    reg_write(ADDR_CTX_QP, 4);
+    reg_write(ADDR_CTX_DEST_QP, dest);
+    reg_write(ADDR_CTX_PKEY, pkey);
+    reg_write(ADDR_CTX_MSN, 24'($urandom()));
+    reg_write(ADDR_CTX_CMD, 2);
+    enable_qps(4, 1);
+    reg_write(ADDR_CTRL, 1);
+    while (rre_ref_model::quiet())
+      @(posedge clk);
+
+    generate_mode = 5;
+    generate_first_qp = 4;
+    generate_qps = 1;
+    generate_depth = 2;
+    for (int round = 0; round < rounds; round++) begin
+      bit [23:0] msn;
+      real delay_ns = ((round * 7) % 40) * 0.73;
+      generate_length = round < 32 ? -1 : round < 40 ? 0 : 200;
+      generate_on = 1;
+      wait_cycles(100);
+      if (round == 0) begin
+        dest = 24'h85FCDD;
+        pkey = 16'h4E50;
+        msn = 24'h0817FD;
+      end else begin
+        dest = dest ^ (24'h000001 | 24'($urandom()));
+        pkey = pkey ^ (16'h0001 | 16'($urandom()));
+        msn = rre_ref_model::sent_msn[4] ^ (24'h800000 | 24'($urandom()));
+      end
+      context_command(dest, pkey, msn, delay_ns, ok);
+      if (!ok)
+        break;
+
+      // the new context under traffic
+      reg_write(ADDR_CTX_CMD, 1);
+      reg_expect(ADDR_CTX_DEST_QP, dest);
+      reg_expect(ADDR_CTX_PKEY, pkey);
+      begin
+        longint begin_cycle = cycle;
+        while (rre_ref_model::switch_after_ack < 4 && cycle - begin_cycle < 4000)
+          @(posedge clk);
+        if (rre_ref_model::switch_after_ack < 4)
+          fail($sformatf("bench: only %0d packets of QP 4 started after the CTX_CMD write of round %0d",
+                         rre_ref_model::switch_after_ack, round));
+      end
+      generate_on = 0;
+      wait_idle();
+      old_packets += rre_ref_model::switch_old_packets;
+      early_packets += rre_ref_model::switch_new_packets - rre_ref_model::switch_after_ack;
+      rre_ref_model::close_context_switch();
+
+      // the new context and its MSN at rest
+      reg_write(ADDR_CTX_CMD, 1);
+      reg_expect_model(ADDR_CTX_DEST_QP);
+      reg_expect_model(ADDR_CTX_PKEY);
+      reg_expect_model(ADDR_CTX_MSN);
+    end
+    check_counters();
+    check_idle_registers();
+    $display("context writes %0d, packets started after the request with the old context %0d, with the new before reg_ack %0d",
+             rounds, old_packets, early_packets);
+  endtask
+
+  // TEST: SECOND RESET DURING A HELD REGISTER ACCESS
+  // A reset ends, the master raises a TAG_LIMIT write in the partial reg_clk cycle after it or just
+  // after the first edge, and a second reset is asserted at a swept delay. The master is not reset by
+  // it and holds reg_req through nine reg_clk cycles after it, then lowers it and starts afresh.
+  task automatic test_reset_twice();
+    real delays[18] = '{0.3, 1.0, 1.6, 2.5, 3.5, 5.0, 6.5, 8.0, 10.0, 12.5, 15.0, 18.0, 22.0, 27.0, 33.0, 40.0,
+                        50.0, 65.0};
+    string first_kinds[3] = '{"reg_rst_n", "rst_n", "both resets"};
+    string second_kinds[3] = '{"rst_n", "reg_rst_n", "both resets"};
+    string starts[2] = '{"in the partial cycle", "after the first edge"};
+    int acknowledged = 0;
+    int dropped = 0;
+    bit [31:0] data;
+    bit ok;
+
+    for (int first = 0; first < 3; first++)
+      for (int start = 0; start < 2; start++)
+        for (int second = 0; second < 3; second++)
+          foreach (delays[step]) begin
+            bit second_clk = second != 1;
+            bit second_reg = second != 0;
+            int earlier = 34 + $urandom_range(40);
+            int fresh = 75 + $urandom_range(40);
+            int expected;
+            int edges_after_second = 0;
+            int reg_edges = 0;
+            int second_edge = -1;
+            bit held_ack = 0;
+            bit strict;
+            string outcome;
+            real delay_ns = delays[step] + 0.3 * $urandom_range(1000) / 1000.0;
+            string round = $sformatf("%s, request %s, then %s %0.1f ns after it", first_kinds[first], starts[start],
+                                     second_kinds[second], delay_ns);
+
+            reg_write(ADDR_TAG_LIMIT, earlier);
+            pulse_reset(first != 0, first != 1);
+            if (start == 1) begin
+              @(posedge reg_clk);
+              #(REG_DRIVE_NS);
+              reg_edges = 1;
+            end
+            reg_req = 1;
+            reg_we = 1;
+            reg_addr = ADDR_TAG_LIMIT;
+            reg_wdata = 32'h21;
+
+            fork
+              begin
+                #(delay_ns);
+                second_edge = reg_edges;
+                if (second_clk)
+                  rst_n = 0;
+                if (second_reg)
+                  reg_rst_n = 0;
+                #(RESET_MIN_NS);
+                rst_n = 1;
+                reg_rst_n = 1;
+              end
+              begin
+                while (edges_after_second < 9) begin
+                  @(posedge reg_clk);
+                  reg_edges++;
+                  if (reg_ack && second_edge < 0) begin
+                    held_ack = 1;
+                    break;
+                  end
+                  if (reg_ack)
+                    fail($sformatf("TAG_LIMIT write cut by a second reset (%s): acknowledged %0d reg_clk edges after it",
+                                   round, reg_edges - second_edge));
+                  if (second_edge >= 0 && rst_n && reg_rst_n)
+                    edges_after_second++;
+                end
+                #(REG_DRIVE_NS);
+                reg_req = 0;
+              end
+            join
+            repeat (8) begin
+              @(posedge reg_clk);
+              if (reg_ack)
+                fail($sformatf("TAG_LIMIT write cut by a second reset (%s): reg_ack after reg_req fell", round));
+            end
+
+            // The handshake is still in reset at the second reg_clk edge after the first reset ends, so
+            // a second reset asserted before that edge meets a write that cannot have been taken.
+            strict = second_edge < 2;
+            if (held_ack) begin
+              acknowledged++;
+              expected = rre_ref_model::tag_limit;
+            end else begin
+              dropped++;
+              expected = second_clk || first != 0 ? 128 : earlier;
+            end
+            outcome = held_ack ? "acknowledged before it" : "dropped";
+            reg_access(0, ADDR_TAG_LIMIT, 0, data, ok);
+            if (!ok)
+              fail($sformatf("TAG_LIMIT read after a cut write (%s) was not acknowledged", round));
+            else if (data != expected && !(second == 1 && !held_ack && !strict && data == 32'h21))
+              fail($sformatf("TAG_LIMIT after a write cut by a second reset (%s, %s): expected %0d, read %0d",
+                             round, outcome, expected, data));
+            reg_write(ADDR_TAG_LIMIT, fresh);
+            reg_expect(ADDR_TAG_LIMIT, fresh);
+            reg_expect(ADDR_ID, BLOCK_ID);
+          end
+
+    $display("held TAG_LIMIT writes: %0d acknowledged before the second reset, %0d dropped", acknowledged, dropped);
+    if (acknowledged == 0 || dropped == 0)
+      fail("bench: the second reset did not fall both before and after the write's acknowledge");
+    reg_write(ADDR_TAG_LIMIT, 128);
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1588,16 +1869,28 @@ module rre_tb;
     #(3.0 + $urandom_range(1000) / 1000.0);
     pulse_reset(1, test != "reset_handshake");
     case (test)
-      "workload": test_workload();
+      "workload": test_workload(1100, "throughput_gbps");
+      "workload_1p3us": test_workload(1429, "throughput_1p3us_gbps", 1430);
       "random": test_random(seed);
       "backpressure": test_backpressure();
-      "poison": test_poison();
-      "poison_long": test_poison_long();
+      "poison": begin
+        test_poison();
+        next_phase("poison_long");
+        test_poison_long();
+      end
       "ecc": test_ecc();
       "registers": test_registers();
       "reset_traffic": test_reset_traffic();
-      "reset_handshake": test_reset_handshake();
-      "short_packets": test_short_packets();
+      "reset_handshake": begin
+        test_reset_handshake();
+        next_phase("reset_twice");
+        test_reset_twice();
+      end
+      "short_packets": begin
+        test_short_packets();
+        next_phase("context_write");
+        test_context_write();
+      end
       "tags": test_tags();
       default: fail($sformatf("unknown test %s", test));
     endcase

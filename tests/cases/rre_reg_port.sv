@@ -21,6 +21,7 @@ module rre_reg_port (
 );
 
   logic        req_q;
+  logic [1:0]  req_history;
   logic        we_q;
   logic [15:2] addr_q;
   logic [31:0] wdata_q;
@@ -57,18 +58,18 @@ module rre_reg_port (
   assign done = busy & (response_sync == request_toggle);
 
   always_ff @(posedge reg_clk) begin
-    in_reset_q <= ~handshake_reset_n;
+    in_reset_q  <= ~handshake_reset_n;
+    req_history <= {req_history[0], req_q};
   end
 
-  // An access in flight at a reset is dropped, so reg_req must be seen low again. The first edge in
-  // reset ignores req_q, which may predate a request raised just before the reset. The flag then
-  // keeps tracking, so that a request raised just after the reset pin ends is taken.
+  // An access in flight at a reset is dropped, so reg_req must be seen low again. The flag is held clear
+  // while the handshake reset is low, because a second reset can start while the first is still being
+  // synchronized. Once out of reset, reg_req counts as seen low if it was low at the last reg_clk edge
+  // inside the reset (three edges back), so that a request raised as the reset pin ends is taken.
   always_ff @(posedge reg_clk) begin
-    if (!handshake_reset_n) begin
-      seen_low <= in_reset_q & (seen_low | ~req_q);
-    end else if (take) begin
+    if (!handshake_reset_n || take) begin
       seen_low <= 1'b0;
-    end else if (!req_q) begin
+    end else if (!req_q || (in_reset_q && !req_history[1])) begin
       seen_low <= 1'b1;
     end
   end
