@@ -159,7 +159,8 @@ Supply and bump model
   straps on M5 to M7, and the top straps on M8 (horizontal) and M9
   (vertical). The M8 and M9 straps are 1.6 um wide, with one strap of each
   net every 8.64 um. The top connects to the block on M9.
-* The static IR figure assumes the NIC's bump map: a 16 um VDD pad centered
+* The requirements give no bump map, so the static IR figure rests on one
+  that we assume: a 16 um VDD pad centered
   at (12.5 + 50i, 12.5 + 50j) um and a VSS pad at (37.5 + 50i, 37.5 + 50j) um
   from the block's origin. That gives 28 VDD and 24 VSS bumps over the
   block. Each bump feeds the grid at the crossings of its net's M8 and M9
@@ -171,12 +172,13 @@ Supply and bump model
   one staging macro, and 1.46% on VSS, against the 2.5% limit
   (``backend-11``; ``backend-6`` read 2.54% at the tag table macro before
   the grid was strengthened there).
-* The sources are ideal, so the drop in the package, the bumps and the top's
-  own grid adds to the block's. The block's share is 2.34% of the 2.5%
-  limit, so the top's share must be agreed on as well.
-* Each copy must be placed so that the NIC's bumps fall at these positions.
-  Any other offset or orientation needs a new set of sources and a new IR
-  run of the block.
+* The sources are ideal, so the drop in the package, the bumps and the NIC's
+  own grid adds to the block's. On these sources the block takes 2.34% of
+  the 2.5% limit, which leaves the NIC level 0.16%. No share of the limit
+  has been agreed between the levels.
+* If the NIC's bumps differ from the assumed map, or a copy is placed at
+  another offset or orientation, the block needs a new set of sources and a
+  new IR run.
 
 Clocks and latency
 ------------------
