@@ -43,7 +43,8 @@ kit-update-test:
 ECO_ROUNDS := 2
 ECO_ROUTE_END_ITER ?=
 export ECO_ROUTE_END_ITER
-ECO_SCRIPTS := flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_corner.tcl flow/eco_route.tcl flow/eco_route.sh
+ECO_SCRIPTS := flow/eco_rounds.sh flow/eco_extract.tcl flow/eco.tcl flow/eco_corner.tcl flow/slew_patch.tcl flow/eco_route.tcl \
+	flow/eco_route.sh
 
 eco eco-route: $(ECO_DIR)/final.odb
 
