@@ -68,10 +68,12 @@ proc instance_class {inst} {
     if {[regexp {^macro_clock_(pin_)?\d+$} $name]} { return [list "SRAM clock buffers" $cell] }
     if {[regexp {^clktrunk_\d+$} $name]} { return [list "clock trunk buffers" $cell] }
     if {[regexp {^gate_skew_\d+$} $name]} { return [list "gate delay buffers" $cell] }
+    if {[regexp {^clktap_\d+$} $name]} { return [list "gate tap buffers" $cell] }
     if {[regexp {^(clkbuf|delaybuf|clkleaf)_} $name]} { return [list "clock tree buffers" $cell] }
     if {[regexp {^clkload\d+$} $name]} { return [list "clock dummy loads" $cell] }
 
     if {[regexp {^hold_patch_\d+$} $name]} { return [list "hold cells" "patch $cell"] }
+    if {[regexp {^slew_patch_\d+$} $name]} { return [list "repair buffers" "slew patch"] }
     if {[regexp {^hold\d+$} $name]} { return [list "hold cells" "repair $cell"] }
 
     if {[regexp {^(input|output)\d+$} $name] || [regexp {^scan_(in|out)_buffer_\d+$} $name]} {
@@ -156,7 +158,7 @@ file rename -force $reports/cell_classes_${stage}_instances.tsv.[pid] $reports/c
 # The cell count of the project's records (scripts/cell_mix.tcl) leaves out macros, taps and fill, and
 # counts tie cells, so the same total is given here.
 set order {logic "scan flops" "flops without scan" "clock gates" "gate copies" "clock trunk buffers" "clock tree buffers" "clock dummy loads"
-    "balance buffers" "SRAM clock buffers" "gate delay buffers" "hold cells" "repair buffers" "port buffers" "tie cells"
+    "balance buffers" "SRAM clock buffers" "gate delay buffers" "gate tap buffers" "hold cells" "repair buffers" "port buffers" "tie cells"
     "spare cells" macros taps "fill and decap"}
 set uncounted {macros taps "fill and decap"}
 set class_totals [dict create]
