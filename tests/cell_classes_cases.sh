@@ -43,15 +43,36 @@ expect_failure() {
     fi
 }
 
-expect_failure stray_buffer $out/stray_buffer.odb spare_ "FAIL 1 instances of .* fit no class, the first stray_buffer_1"
-expect_failure spare_prefix_changed $out/spare_buffer.odb reserve_ "FAIL 1 instances of .* fit no class, the first spare_buffer_1"
+# The stage's own spare cells, which the cases below add to.
+if ! run baseline $design spare_; then
+    echo "baseline: $design fits no class, see $out/baseline.log"
+    exit 1
+fi
+spares=$(awk -F'\t' '$1 == "spare cells" && $2 == "total" {print $3}' $out/cell_classes_$stage.tsv)
 
-# With the default prefix the added buffer is the one spare cell, and counts in the total.
-if run spare_buffer $out/spare_buffer.odb spare_ && grep -q "^spare cells	total	1$" $out/cell_classes_spare_buffer.tsv; then
-    echo "spare_buffer: accepted as one spare cell"
+expect_failure stray_buffer $out/stray_buffer.odb spare_ "FAIL 1 instances of .* fit no class, the first stray_buffer_1"
+# Under another prefix the stage's spare logic fits no class either, so the added buffer must make one
+# more instance without a class than the stage's own database has.
+run baseline_reserve $design reserve_
+unclassed=$(grep -o 'FAIL [0-9]* instances' $out/baseline_reserve.log | grep -o '[0-9]*' || echo 0)
+if run spare_prefix_changed $out/spare_buffer.odb reserve_; then
+    echo "spare_prefix_changed: accepted, but must fail"
+    failed=$((failed + 1))
+elif grep -q "FAIL $((unclassed + 1)) instances of .* fit no class" $out/spare_prefix_changed.log; then
+    echo "spare_prefix_changed: rejected as expected: $((unclassed + 1)) instances fit no class, $unclassed without the case"
     passed=$((passed + 1))
 else
-    echo "spare_buffer: not counted as one spare cell, see $out/spare_buffer.log"
+    echo "spare_prefix_changed: rejected for another reason, see $out/spare_prefix_changed.log"
+    failed=$((failed + 1))
+fi
+
+# With the default prefix the added buffer is one more spare cell, and counts in the total.
+if run spare_buffer $out/spare_buffer.odb spare_ \
+        && grep -q "^spare cells	total	$((spares + 1))$" $out/cell_classes_spare_buffer.tsv; then
+    echo "spare_buffer: accepted as one more spare cell ($((spares + 1)))"
+    passed=$((passed + 1))
+else
+    echo "spare_buffer: not counted as one more spare cell, see $out/spare_buffer.log"
     failed=$((failed + 1))
 fi
 
