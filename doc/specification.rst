@@ -474,7 +474,12 @@ puts on other nets: in ``backend-8`` one endpoint kept -1.6 ps at FF
 through the repair's second round. The hold patch (``make patch``) then puts
 a delay cell right ahead of each endpoint that still misses hold, with the
 repair's margin, on the repaired route's own extraction, and routes the
-changed nets again. The flow's last timing report is ``make final-timing``,
+changed nets again. Ahead of that, at SS, it buffers the loads of any net
+still over the 320 ps slew limit, because ``repair_design`` leaves a net
+that case analysis holds constant: in ``backend-16`` the far loads of the
+``test_mode`` net read 382 ps. One BUFx6f goes halfway between the driver
+and the slow loads (``flow/slew_patch.tcl``), and each ECO round runs the
+same step. The flow's last timing report is ``make final-timing``,
 one session a mode and corner on the final database and its extraction; the
 final stage prints its func figures at SS and FF from the same sessions. It
 reads the flop libraries through a copy whose clock gates keep their rising

@@ -297,6 +297,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 violations after detailed route (37 min)
      - 
+   * - ``backend-16``
+     - release 1.1: the RTL repairs of ``594cd12`` with the flow of ``754ba7d``; sign-off of both levels
+     - +5.1 (sign-off)
+     - 0.0
+     - +10.5 / +4.1 (sign-off)
+     - 1,144 / 1,213
+     - 0
+     - 0 violations after detailed route (43 min)
+     - 36,558 (cells 10,422, macros 26,136)
 
 Records:
 
@@ -321,6 +330,7 @@ Records:
 * clock trials: :doc:`2026-12-27-clock-trials`
 * ``backend-13`` and ``backend-14``: :doc:`2026-12-27-backend-13`
 * ``backend-15``: :doc:`2026-12-27-backend-15`
+* ``backend-16``: :doc:`2026-12-28-backend-16`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
@@ -356,5 +366,10 @@ lock,design,bench,coverage,mutants``):
    * - ``function3`` (the CI rehearsal at ``ffbded7``, with the new reset, R12 and tag cases)
      - PARTIAL, all passed
      - 422.5 Gb/s
+     - 65 cycles
+     - 5
+   * - ``ci-function`` (the bench with the context write, second reset and 1.3 us runs, before ``e82df28``)
+     - FAIL on the listed 1.3 us goal alone (``--only`` with goals), all else passed
+     - 412.7 Gb/s (1.3 us: 326.7)
      - 65 cycles
      - 5
