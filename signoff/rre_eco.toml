@@ -42,8 +42,6 @@ rcx = "build/kit/rcx_patterns.rules"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["rebuffer16658"]
-reason = "the ECO swaps flavors and resizes cells in place and adds its buffers in free sites; a resize to a wider footprint is legalized: in run eco-4 rebuffer16658, resized from BUFx6f to BUFx12f for setup at SS (eco/changed_instances.tsv), moved 0.324 um along its row. No macro and no other start cell moved"
 
 # MODES
 [[mode]]
