@@ -186,3 +186,38 @@ buffers, 1,932 tree buffers, 297 balance buffers, 30 SRAM clock buffers,
 4 gate tap buffers, 1,257 hold cells, 5,353 repair buffers, 1,437 port
 buffers, 81 tie cells and 2,650 spare cells and ties: 71,400 cells without
 macros, taps and fill.
+
+The ECO level
+-------------
+
+The ECO of ``rre_eco`` ran in the same make beside the sign-off of ``rre``
+(its route waiting for the lock until 21:09). Round 1 swapped the 9 banned
+instances and repaired setup at SS from -6.3 to +5.7 ps at the new
+capacitance (8 slew misses at SS were repaired by ``repair_design``; the
+slew step found none left); 41 changed instances (9 swaps, 29 resized for
+setup, 3 buffers for slew), whose 6 nets routed again in 27 minutes with 0
+violations. Round 2 changed nothing. Its list was copied to
+``eco/changed_instances.tsv`` while its sign-off run waited for the lock,
+and the command's frozen check on that build (``--only frozen``) passed
+every kept item with 0 cells moved and refused only 1.0's exception, which
+matched no change, so the ``[frozen]`` table lost its exception (commit
+``fc78605``; the clean clone of the make was brought to it before the run).
+
+Its sign-off run in the same make (21:57 to 22:40)::
+
+   rre_eco: SIGNOFF OPEN rre_eco (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
+
+``power_mw`` 128.17 (goal at most 131.0), setup +5.7 ps and hold +4.3 ps,
+IR drop 2.30%, clock pin slew 32.9 ps at TT; frozen: 3 cells added, 38
+resized, 0 moved, 6 nets rerouted. Both levels' ``--record`` figures are in
+``runs/signoff.csv``.
+
+Times and what was not run
+--------------------------
+
+The stages of ``rre`` to GDS took 2 hours 13 minutes (16:21 to 18:35); the
+last make (19:48 to 22:42) took 2 hours 54 minutes for the slew patch, the
+final stage, both sign-off runs, the ECO and the own scripts. The whole
+``make signoff`` was not timed in one piece. No ``signoff run --release``
+was run. No whole make has run since the cell class fix, so
+``recovery-targets`` stands in ``signoff/pending``.
