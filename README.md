@@ -80,7 +80,7 @@ with, 1.0's.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench throughput, 1.0 us round trip | at least 400 Gb/s | 412.7 Gb/s | `backend-16` |
-| Bench throughput, 1.3 us round trip (the longest that the NIC allows) | at least 400 Gb/s | 326.7 Gb/s, missed: the staging store is reserved per tag from issue, and 400 Gb/s over 1.3 us is 65 KB against its 64 KB (specification, section Tags and throughput; `signoff/pending`) | `backend-16` |
+| Bench throughput, 1.3 us round trip (the longest that the NIC allows) | at least 400 Gb/s | 326.7 Gb/s, missed: 128 tags of 8 lines bound this traffic at 398.6 Gb/s even if a tag were freed as its last line lands, and the design holds a tag until its packet has streamed (specification, section Tags and throughput; `signoff/pending`) | `backend-16` |
 | 4 KB packet, first to last beat | at most 65 cycles | 65 | `backend-16` |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `backend-16` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors, each with its reason in the verification notes | `backend-16` |
@@ -152,10 +152,11 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 - The 1.3 us throughput goal of both levels is missed and listed in
   `signoff/pending`: 326.7 Gb/s against 400 on the workload's traffic. A
-  tag's eight staging lines are held from the read's issue to the last
-  staging read, so at most 64 KB can be in flight, and 400 Gb/s over 1.3 us
-  is 65 KB before the packet's own wait and streaming. Meeting it would take
-  more tags or staging than the requirements accept. This alone keeps the
+  tag carries at most 8 lines and is held for at least the round trip, so
+  128 tags bound this traffic, at 63.2 payload bytes a line, at 398.6 Gb/s
+  even if a tag were freed as its last line lands. The design holds a tag
+  until its packet has streamed, and no design within the requirements'
+  128 tags of 512-byte reads can reach 400 here. This alone keeps the
   verdict of each level at `SIGNOFF OPEN`.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
