@@ -306,6 +306,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 violations after detailed route (43 min)
      - 36,558 (cells 10,422, macros 26,136)
+   * - ``release-1.1``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``78455be`` over ``backend-16``'s build, every stage by digest: SIGNOFF OPEN at both levels (only the listed 1.3 us goal), own scripts 13 of 13 and 9 of 9
+     - +5.1 (sign-off; ``rre_eco`` +5.7)
+     - 0.0
+     - +10.5 / +4.1 (sign-off)
+     - 1,144 / 1,213
+     - 0
+     - as ``backend-16``
+     - 36,558 (cells 10,422, macros 26,136)
 
 Records:
 
@@ -331,6 +340,7 @@ Records:
 * ``backend-13`` and ``backend-14``: :doc:`2026-12-27-backend-13`
 * ``backend-15``: :doc:`2026-12-27-backend-15`
 * ``backend-16``: :doc:`2026-12-28-backend-16`
+* ``release-1.1``: :doc:`2026-12-29-release-1.1`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

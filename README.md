@@ -15,7 +15,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
-| 1.1 | `fc78605` | `backend-16` | Not signed off: `SIGNOFF OPEN` at both levels (only the listed 1.3 us throughput goal open); own scripts 12 of 13 and 9 of 9 in the make, the failed one passing by hand after a fix |
+| 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no design within the requirements' 128 tags can meet on the workload; own scripts 13 of 13 and 9 of 9 |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -39,24 +39,21 @@ latency, and with spare cells for metal-only ECOs:
   clear for as long as the handshake reset is low.
 
 Each has a bench phase that fails on 1.0's RTL and passes on 1.1's
-(verification notes; run record "Backend-16"). Release 1.1 was built by one
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout at `754ba7d`, at
-the pinned 8 threads (run `backend-16`). The ECO level's changed-instance
-list and `[frozen]` table were committed from its build (`fc78605`) while
-its sign-off run waited, and the checkout was brought to that commit before
-the run began:
+(verification notes; run record "Backend-16"). The repairs were laid out
+anew rather than patched into 1.0's database, so no functional ECO script
+or metal patch exists for them. Release 1.1 was laid out in run
+`backend-16`, and one `make signoff SIGNOFF_ARGS=--record` from a clean
+checkout at `78455be`, at the pinned 8 threads, judged both levels on that
+build, every stage taken by its content digest (run `release-1.1`):
 
-    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record; own scripts: 1 of 13 failed (recovery-targets)
+    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record; own scripts: 13 of 13 passed
     rre_eco: SIGNOFF OPEN rre_eco (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
 
 The only open item of each level is the 1.3 us throughput goal, a listed
-miss (below). `recovery-targets` failed in the make because two kinds of
-buffer that the 1.1 flow adds had no class in `scripts/cell_classes.tcl`;
-with the classes added (`d3b8765`) it passes by hand on the same final
-database. No whole `make signoff` has run since that fix, so release 1.1 is
-not signed off. `rre_eco` changed 41 instances (9 banned cells swapped, 29
-resized for setup, 3 buffers), routed 6 nets again, moved no start cell, and
-ends at setup +5.7 ps and hold +4.3 ps at the new capacitance.
+miss (below), so release 1.1 is not signed off. `rre_eco` changed 41
+instances (9 banned cells swapped, 29 resized for setup, 3 buffers), routed
+6 nets again, moved no start cell, and ends at setup +5.7 ps and hold
++4.3 ps at the new capacitance.
 
 | Figure | 1.0 (`backend-11`) | 1.1 target | 1.1 (`backend-16`) |
 |---|---|---|---|
@@ -161,12 +158,13 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38% on VDD, which leaves the NIC level 0.20%.
-- `recovery-targets` failed in `backend-16`'s make for want of two cell
-  classes; it passes by hand after the fix, but no whole `make signoff` has
-  run with every own script passing (`signoff/pending`).
-- The whole `make signoff` took more than 5 hours in its parts (2 hours 13 minutes to GDS, then 2 hours 54 minutes for the rest in the last make), over the target of about 5 hours.
-  The two sign-off runs and the ECO's detailed routes take the machine's
-  memory one at a time, so they run in series.
+- The whole `make signoff` has not been timed in one piece from an empty
+  build folder. Its parts took 2 hours 13 minutes to GDS and 26 minutes for
+  the slew patch's route (`backend-16`), the ECO level's two rounds with a
+  detailed route of 27 minutes (`backend-16`), and 1 hour 37 minutes for
+  both sign-off runs, the own scripts and the hand-off views
+  (`release-1.1`). The two sign-off runs and the detailed routes take the
+  machine's memory one at a time, so they run in series.
 - The register port's first access after a reset takes one `reg_clk` edge
   more than in 1.0, within the interface's rules. It moved the workload's
   random traffic, so 1.1's power figure is not measured on exactly 1.0's
