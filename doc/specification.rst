@@ -183,14 +183,15 @@ store holds 8 lines of 64 bytes for every tag, 1,024 lines in all.
 
 The target is missed at the longest round trip that the NIC allows, 1.3 us
 (*T* = 1,430 cycles). The hold above then needs about 136 tags for aligned
-and 153 for unaligned traffic, more than the 7-bit tag gives. No tag policy
-within the requirements can close the gap on the workload's traffic. A tag
-carries at most 8 lines and is held for at least *T*, and 128 tags are
-allowed, so at most 1,024 lines land in any *T* cycles. The workload's lines
-carry 63.2 payload bytes on average (878,392 bytes in 13,889 lines, bench run
-``workload_1p3us`` of run backend-16). Even a tag freed in the cycle that its
-last line lands would therefore give at most 1,024 x 63.2 / 1,430 = 45.3
-bytes a cycle (398.6 Gb/s). The design, which also holds each tag until its
+and 153 for unaligned traffic, more than the 7-bit tag gives. No policy for
+freeing tags can close the gap on the workload's traffic with the lines that
+the segmenter reads for each packet. A tag carries at most 8 lines and is
+held for at least *T*, and 128 tags are allowed, so at most 1,024 lines land
+in any *T* cycles. The workload's lines carry 63.2 payload bytes on average
+(878,392 bytes in 13,889 lines, bench run ``workload_1p3us`` of run
+backend-16). Even a tag freed in the cycle that its last line lands would
+therefore give at most 1,024 x 63.2 / 1,430 = 45.3 bytes a cycle
+(398.6 Gb/s). The design, which also holds each tag until its
 packet has streamed, gives 326.7 Gb/s in that run.
 
 The outstanding-tag limit never goes below 9, the most tags that one packet

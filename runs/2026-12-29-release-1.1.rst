@@ -47,12 +47,13 @@ The 1.3 us goal
 ---------------
 
 Neither level can give ``SIGNOFF PASS`` while the 1.3 us goal stands. No
-design within the requirements' 128 tags of 512-byte reads meets it on the
-workload's traffic: a tag carries at most 8 lines and is held for at least
-the 1,430-cycle round trip, so at most 1,024 lines land in any 1,430 cycles,
-and the workload's lines carry 63.2 payload bytes on average (878,392 bytes
-in 13,889 lines in this run's ``workload_1p3us``). That bounds the figure at
-398.6 Gb/s even if a tag were freed in the cycle that its last line lands.
+policy for freeing the 128 tags meets it on the workload's traffic with the
+lines that the segmenter reads for each packet: a tag carries at most 8
+lines and is held for at least the 1,430-cycle round trip, so at most 1,024
+lines land in any 1,430 cycles, and the workload's lines carry 63.2 payload
+bytes on average (878,392 bytes in 13,889 lines in this run's
+``workload_1p3us``). That bounds the figure at 398.6 Gb/s even if a tag were
+freed in the cycle that its last line lands.
 The specification, section Tags and throughput, gives the derivation.
 
 Not run

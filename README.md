@@ -15,7 +15,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
-| 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no design within the requirements' 128 tags can meet on the workload; own scripts 13 of 13 and 9 of 9 |
+| 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9 |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -152,9 +152,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   tag carries at most 8 lines and is held for at least the round trip, so
   128 tags bound this traffic, at 63.2 payload bytes a line, at 398.6 Gb/s
   even if a tag were freed as its last line lands. The design holds a tag
-  until its packet has streamed, and no design within the requirements'
-  128 tags of 512-byte reads can reach 400 here. This alone keeps the
-  verdict of each level at `SIGNOFF OPEN`.
+  until its packet has streamed. No policy for freeing tags can reach 400
+  here with the lines that the segmenter reads for each packet. This alone
+  keeps the verdict of each level at `SIGNOFF OPEN`.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38% on VDD, which leaves the NIC level 0.20%.
