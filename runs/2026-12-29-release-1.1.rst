@@ -61,6 +61,22 @@ Not run
 
 * ``signoff run --release`` was not run: its bars allow nothing open, and
   the 1.3 us goal is open at both levels.
-* No stage was rebuilt in this make. A make from an empty build folder at
-  the same commit was started afterwards to rebuild every stage and time
-  the whole make in one piece (record below, if it finished).
+* No stage was rebuilt in this make.
+
+A make from an empty build folder
+---------------------------------
+
+A second ``make signoff SIGNOFF_ARGS=--record`` in a clean clone at
+``78455be``, over an empty build folder, started at 02:51 to rebuild every
+stage and time the whole make in one piece. Synthesis, floorplan, grid,
+placement and scan chains gave ``backend-16``'s databases byte for byte
+(``synth.v`` SHA-256 ``c084b36e``, ``scan.odb`` ``5227f417``). The tree
+stage did not: its database differs from ``backend-16``'s in 2,129 of
+42.6 MB, in the order of object lists, while its reports (1,144 hold cells,
+47.7 ps, every corner's slack) are equal. A third run of ``flow/cts.tcl`` at
+8 threads on the same scan database gave a third database (815 and 1,371
+bytes from the other two), so the tree stage is not repeatable run to run at
+a fixed thread count. Its cause was not looked for. The detailed route then
+took another course (0 violations), and the first repair round ended at
+setup +6.6 ps at SS against ``backend-16``'s +5.1 ps, hold +4.1 ps at FF in
+both.
