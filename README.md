@@ -165,6 +165,11 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   both sign-off runs, the own scripts and the hand-off views
   (`release-1.1`). The two sign-off runs and the detailed routes take the
   machine's memory one at a time, so they run in series.
+- The tree stage (`flow/cts.tcl`) does not repeat byte for byte run to run
+  at 8 threads: three runs on one scan database gave three databases that
+  differ in the order of object lists, with equal reports, and the detailed
+  route then takes another course. The stages before it repeat exactly
+  (run record "Release-1.1"). Its cause has not been found.
 - The register port's first access after a reset takes one `reg_clk` edge
   more than in 1.0, within the interface's rules. It moved the workload's
   random traffic, so 1.1's power figure is not measured on exactly 1.0's
