@@ -80,3 +80,21 @@ a fixed thread count. Its cause was not looked for. The detailed route then
 took another course (0 violations), and the first repair round ended at
 setup +6.6 ps at SS against ``backend-16``'s +5.1 ps, hold +4.1 ps at FF in
 both.
+
+The make from an empty build ended after 17,415 s (4 hours 50 minutes,
+02:51 to 07:42), with a CTS probe running beside it at low priority for
+part of that time::
+
+   rre: SIGNOFF FAIL rre (not signed off): 27 passed; failed: electrical; open: goals; not applicable: frozen, antenna, levels, faults, record; own scripts: 13 of 13 passed
+   rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: rebuilt; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
+   fail slew/func/FF: 7 pins over; worst _085974_/A 0.3221 ns (at most 0.32), _085922_/A 0.322 ns (at most 0.32)
+   fail eco/changed_instances.tsv: differs from build/eco/changed_instances.tsv
+
+The other database from the tree stage on left seven pins 2 ps over the
+slew limit at FF, and ``flow/slew_patch.tcl`` looks at SS alone. The ECO on
+that database changed other instances than the committed list. Both
+failures follow from the tree stage's run-to-run differences. They were not
+diagnosed or repaired in this session: the slew patch should judge every
+corner, and the tree stage should repeat. A probe of ``flow/cts.tcl`` under
+``setarch -R`` (to test address randomization as the cause) wrote no
+database and was stopped, so the cause is still open.

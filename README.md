@@ -166,10 +166,13 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   (`release-1.1`). The two sign-off runs and the detailed routes take the
   machine's memory one at a time, so they run in series.
 - The tree stage (`flow/cts.tcl`) does not repeat byte for byte run to run
-  at 8 threads: three runs on one scan database gave three databases that
-  differ in the order of object lists, with equal reports, and the detailed
-  route then takes another course. The stages before it repeat exactly
-  (run record "Release-1.1"). Its cause has not been found.
+  at 8 threads (three runs on one scan database gave three databases, with
+  equal reports). A `make signoff` at `78455be` from an empty build folder
+  (4 hours 50 minutes) therefore built another layout, which failed sign-off:
+  7 pins 2 ps over the slew limit at FF in `rre` (the slew patch judges SS
+  alone), and an ECO list in `rre_eco` that differs from the committed one
+  (run record "Release-1.1"). Release 1.1 rests on `backend-16`'s build;
+  a clean rebuild does not yet reproduce it.
 - The register port's first access after a reset takes one `reg_clk` edge
   more than in 1.0, within the interface's rules. It moved the workload's
   random traffic, so 1.1's power figure is not measured on exactly 1.0's
