@@ -158,13 +158,10 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38% on VDD, which leaves the NIC level 0.20%.
-- The whole `make signoff` has not been timed in one piece from an empty
-  build folder. Its parts took 2 hours 13 minutes to GDS and 26 minutes for
-  the slew patch's route (`backend-16`), the ECO level's two rounds with a
-  detailed route of 27 minutes (`backend-16`), and 1 hour 37 minutes for
-  both sign-off runs, the own scripts and the hand-off views
-  (`release-1.1`). The two sign-off runs and the detailed routes take the
-  machine's memory one at a time, so they run in series.
+- The whole `make signoff` from an empty build folder took 4 hours 50
+  minutes at `78455be` (run `release-1.1`), and failed as described below.
+  The two sign-off runs and the detailed routes take the machine's memory
+  one at a time, so they run in series.
 - The tree stage (`flow/cts.tcl`) does not repeat byte for byte run to run
   at 8 threads (three runs on one scan database gave three databases, with
   equal reports). A `make signoff` at `78455be` from an empty build folder
