@@ -518,12 +518,18 @@ crossing at that moment.
   reset is asserted. While either reset is asserted or being synchronized,
   ``reg_ack`` is low.
 * An access that is in flight when either reset is asserted is dropped and
-  never acknowledged, and never performed later. After either reset, the
-  port takes a new access only once it has seen ``reg_req`` low, so a master
-  that kept ``reg_req`` high must lower it and start again. A master that
-  starts an access in the first ``reg_clk`` cycle after a reset ends gets it
-  performed once both domains are out of reset, unless a reset is asserted
-  again before the access is acknowledged, which drops it as above.
+  never acknowledged, and never performed later. After each assertion of
+  either reset, the port takes a new access only once it has sampled
+  ``reg_req`` low at a ``reg_clk`` edge after that assertion, during the
+  reset or after it, so a master that kept ``reg_req`` high must lower it
+  and start again. A master that starts an access in the first ``reg_clk``
+  cycle after a reset ends, or while the other reset is still asserted,
+  gets it performed once both domains are out of reset, unless a reset is
+  asserted again before the access is acknowledged, which drops it as above.
+* The port finds each assertion by sampling each reset pin at the rising
+  ``reg_clk`` edges. A pin that is asserted again before any rising edge has
+  sampled it high is one reset for the port, so an access started in that
+  gap is performed as one started during the reset.
 * The first completion can be taken at the fourth rising ``clk`` edge after
   ``rst_n`` rises, and is discarded during the quiet period. ``desc_ready``
   stays low until ``CTRL.enable`` is written to 1.

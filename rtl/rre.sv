@@ -113,7 +113,7 @@ module rre #(
   logic         rsp_tvalid_q;
   logic         err_valid_q;
   logic         access_valid;
-  logic         access_hold;
+  logic         cmd_write_issue;
   logic         access_write;
   logic [7:0]   access_qp;
   logic [63:0]  access_write_data;
@@ -364,7 +364,8 @@ module rre #(
     .rd_data              (rd_data),
     .rd_check             (rd_check),
     .ctx_access_valid     (access_valid),
-    .ctx_access_hold      (access_hold),
+    .ctx_cmd_write        (cmd_write_issue),
+    .ctx_cmd_qp           (cmd_qp),
     .ctx_access_write     (access_write),
     .ctx_access_qp        (access_qp),
     .ctx_access_write_data(access_write_data),
@@ -398,7 +399,6 @@ module rre #(
     .clk               (clk),
     .reset_n           (reset_n),
     .access_valid      (access_valid),
-    .access_hold       (access_hold),
     .access_write      (access_write),
     .access_qp         (access_qp),
     .access_write_data (access_write_data),
@@ -416,6 +416,7 @@ module rre #(
     .cmd_write         (cmd_write),
     .cmd_qp            (cmd_qp),
     .cmd_write_data    (cmd_write_data),
+    .cmd_write_issue   (cmd_write_issue),
     .cmd_done          (cmd_done),
     .cmd_read_data     (cmd_read_data),
     .qp_epoch          (qp_epoch),
@@ -471,6 +472,8 @@ module rre #(
   rre_reg_port u_reg_port (
     .reg_clk           (reg_clk),
     .handshake_reset_n (reg_handshake_reset_n),
+    .core_reset_n      (rst_n),
+    .port_reset_n      (reg_rst_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

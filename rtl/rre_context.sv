@@ -4,7 +4,6 @@ module rre_context (
   input  logic         reset_n,
 
   input  logic         access_valid,       // release, from flops
-  input  logic         access_hold,        // release, between its read and write-back
   input  logic         access_write,
   input  logic [7:0]   access_qp,
   input  logic [63:0]  access_write_data,
@@ -25,6 +24,7 @@ module rre_context (
   input  logic         cmd_write,
   input  logic [7:0]   cmd_qp,
   input  logic [63:0]  cmd_write_data,
+  output logic         cmd_write_issue,
   output logic         cmd_done,
   output logic [63:0]  cmd_read_data,
 
@@ -42,9 +42,10 @@ module rre_context (
   logic [63:0] ram_read_data;
 
   // MEMORY PORT
-  // A register command takes a cycle that the release leaves free, outside the span from the release's
-  // context read to its write-back.
-  assign cmd_issue = cmd_valid && !cmd_busy && !access_valid && !access_hold;
+  // A register command takes any cycle that the release leaves free. The release drops its MSN write-back
+  // when a command writes the same queue pair after its context read.
+  assign cmd_issue       = cmd_valid && !cmd_busy && !access_valid;
+  assign cmd_write_issue = cmd_issue && cmd_write;
 
   assign ram_enable     = access_valid || cmd_issue;
   assign ram_write      = access_valid ? access_write : cmd_write;

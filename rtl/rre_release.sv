@@ -26,11 +26,12 @@ module rre_release #(
   input  logic [63:0]  rd_check,
 
   output logic         ctx_access_valid,
-  output logic         ctx_access_hold,       // a context word is read and not yet written back
   output logic         ctx_access_write,
   output logic [7:0]   ctx_access_qp,
   output logic [63:0]  ctx_access_write_data,
   input  logic [63:0]  ctx_access_read_data,
+  input  logic         ctx_cmd_write,         // a register command writes the context in this cycle
+  input  logic [7:0]   ctx_cmd_qp,
   output logic [7:0]   ctx_lookup_qp,
   input  logic         ctx_lookup_error,
   input  logic [1:0]   ctx_lookup_epoch,
@@ -127,6 +128,8 @@ module rre_release #(
   logic [127:0] header;
   logic         header_aeth;
   logic         write_back_due;
+  logic         context_written;         // a register command writes this queue pair in DECIDE
+  logic         context_stale;
   logic         header_due;
   logic         header_bank;
   logic         header_nak;
@@ -244,10 +247,10 @@ module rre_release #(
   // CONTEXT PORT
   // The context and the error bits are read straight from the tag table
   // output in RECORD. The MSN write-back after the decision rewrites the
-  // whole word read there, so a register command is held off through
-  // DECIDE, or a write that it made in between would be lost.
+  // whole word read there, so it is dropped when a register command has
+  // written this queue pair since. The command's values then stand, as if
+  // written after the write-back.
   assign ctx_access_valid      = state == RECORD || write_back_due;
-  assign ctx_access_hold       = state == DECIDE;
   assign ctx_access_write      = state != RECORD;
   assign ctx_access_qp         = state == RECORD ? tt_read_data[7:0] : record_qp;
   assign ctx_access_write_data = {context_msn_next, context_word[39:0]};
@@ -258,6 +261,16 @@ module rre_release #(
       context_due <= 1'b0;
     end else begin
       context_due <= state == RECORD;
+    end
+  end
+
+  assign context_written = state == DECIDE && ctx_cmd_write && ctx_cmd_qp == record_qp;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || state == RECORD) begin
+      context_stale <= 1'b0;
+    end else if (context_written) begin
+      context_stale <= 1'b1;
     end
   end
 
@@ -421,7 +434,7 @@ module rre_release #(
       header_due     <= 1'b0;
       free_decided   <= 1'b0;
     end else begin
-      write_back_due <= decide && !drain && !nak && message_end;
+      write_back_due <= decide && !drain && !nak && message_end && !context_stale && !context_written;
       header_due     <= decide && !drain;
       free_decided   <= decide && (drain || nak || plan_lines == 7'd0);
     end
