@@ -31,9 +31,10 @@ for round in $(seq 1 $rounds); do
     ECO_STEP=FF ECO_CORNER=FF ECO_REPAIRS=hold ECO_FROM=$dir/eco_TT.odb ECO_TO=$dir/eco_FF.odb session eco_FF eco_corner.tcl
     ECO_STEP=SS_last ECO_CORNER=SS ECO_REPAIRS="design setup hold" ECO_FROM=$dir/eco_FF.odb ECO_TO=$dir/eco_SS_last.odb \
         session eco_SS_last eco_corner.tcl
-    ECO_CORNER=SS ECO_FROM=$dir/eco_SS_last.odb ECO_TO=$dir/eco.odb session slew_SS slew_patch.tcl
+    ECO_CORNER=SS ECO_FROM=$dir/eco_SS_last.odb ECO_TO=$dir/slew_SS.odb session slew_SS slew_patch.tcl
+    ECO_CORNER=FF ECO_FROM=$dir/slew_SS.odb ECO_TO=$dir/eco.odb session slew_FF slew_patch.tcl
     cat $dir/reports/eco_SS.txt $dir/reports/eco_TT.txt $dir/reports/eco_FF.txt $dir/reports/eco_SS_last.txt \
-        $dir/reports/slew_patch_SS.txt | sed "s/^/eco: round $round: /"
+        $dir/reports/slew_patch_SS.txt $dir/reports/slew_patch_FF.txt | sed "s/^/eco: round $round: /"
     grep -h '^eco: ' $dir/eco.log | sed "s/^/eco: round $round: /"
     changed=$(grep -v '^#' $dir/changed_instances.tsv | tail -n +2 | grep -c . || true)
     nets=$(sort -u $dir/rerouted_nets.txt | grep -c . || true)

@@ -8,7 +8,9 @@ source flow/eco_setup.tcl
 # test_mode net from its port buffer, whose far loads read 382 ps at SS against the 320 ps limit in both
 # modes. Here each net with a load over the limit on the extraction of the repaired route gets a buffer
 # for its slow loads, halfway between its driver and their centroid, until none is left. A tighter share
-# of the limit reached 170 nets at 90% and cost 54 ps of setup, so the limit itself is the bar.
+# of the limit reached 170 nets at 90% and cost 54 ps of setup, so the limit itself is the bar. The limit
+# holds at every corner, and a clean rebuild of release 1.1 left 7 pins at 322 ps at FF alone, so the
+# script runs at SS and again at FF; the corner is part of each buffer's name.
 set corner $::env(ECO_CORNER)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -75,9 +77,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         set buffer_y [expr {([lindex $source 1] + $y / double([llength $names])) / 2.0 / $units}]
         incr index
         insert_buffer -load_pins [get_pins $names] -buffer_cell $buffer_cell -location [list $buffer_x $buffer_y] \
-            -buffer_name slew_patch_$index -net_name slew_patch_net_$index
-        puts $slack_file [format "%s: pass %d: net %s, %d loads: slew_patch_%d at (%.1f, %.1f) um" $corner $pass $net \
-            [llength $names] $index $buffer_x $buffer_y]
+            -buffer_name slew_patch_${corner}_$index -net_name slew_patch_net_${corner}_$index
+        puts $slack_file [format "%s: pass %d: net %s, %d loads: slew_patch_%s_%d at (%.1f, %.1f) um" $corner $pass $net \
+            [llength $names] $corner $index $buffer_x $buffer_y]
     }
     estimate_parasitics -placement
     read_spef $eco_dir/kept_$corner.spef

@@ -73,7 +73,7 @@ proc instance_class {inst} {
     if {[regexp {^clkload\d+$} $name]} { return [list "clock dummy loads" $cell] }
 
     if {[regexp {^hold_patch_\d+$} $name]} { return [list "hold cells" "patch $cell"] }
-    if {[regexp {^slew_patch_\d+$} $name]} { return [list "repair buffers" "slew patch"] }
+    if {[regexp {^slew_patch_(SS|FF)_\d+$} $name]} { return [list "repair buffers" "slew patch"] }
     if {[regexp {^hold\d+$} $name]} { return [list "hold cells" "repair $cell"] }
 
     if {[regexp {^(input|output)\d+$} $name] || [regexp {^scan_(in|out)_buffer_\d+$} $name]} {

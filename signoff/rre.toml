@@ -50,6 +50,13 @@ reason = "beats are counted by tag, so cpl_tlast is accepted and not used; regis
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_reg_port.u_sync_core_reset.meta_reg", "u_reg_port.u_sync_port_reset.meta_reg"]
+modes = ["func"]
+reason = "the register port samples each reset pin through a two-flop rre_sync on reg_clk to find each assertion"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
