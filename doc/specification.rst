@@ -156,25 +156,33 @@ line's transfer on ``cpl_``. A tag is held from its issue to its last staging
 read, which is at the latest the end of its packet's staging reads, and we
 size for that bound. For tag *i* of a packet of *n* tags issued every *d*
 cycles it is *T*, plus the wait for the packet's last tag, (*n*-1-*i*) *d*,
-plus about 65 cycles of streaming, so the average hold is at most
-*T* + (*n*-1) *d*/2 + 65.
+plus about 65 cycles of streaming, so the average hold is
+*T* + (*n*-1) *d*/2 + 65, plus the cycles in which the last lines land and
+the packet waits to start. Those depend on the traffic, so the longest *T*
+below is measured on the RTL, with 110 READ requests of 4 KB over four
+queue pairs, each read's lines returned back to back *T* cycles after the
+read, and no back-pressure on ``rsp_``. For aligned traffic it is about 30
+cycles shorter than the hold without those cycles gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 25 25
+   :widths: 22 14 20 24 20
 
    * - Traffic
      - *n*, *d*
      - Tags busy at *T* = 1,100 cycles
-     - Longest *T* with 128 tags
+     - Longest *T* at 400 Gb/s
+     - Gb/s at *T* = 1,430 cycles
    * - Aligned 4 KB
      - 8, 11.3
      - 108
-     - 1,337 cycles (1.22 us)
+     - 1,300 cycles (1.18 us)
+     - 367.6
    * - Unaligned 4 KB
      - 9, 10.0
      - 121
-     - 1,175 cycles (1.07 us)
+     - 1,170 cycles (1.06 us)
+     - 339.1
 
 Only 120 to 128 tags meet the target for unaligned traffic at a 1.0 us round
 trip, so ``TAGS`` is 128, the most that the 7-bit tag allows. One tag costs
@@ -182,17 +190,17 @@ about 30 cells, so the range moves the cell count by under 0.5%. The staging
 store holds 8 lines of 64 bytes for every tag, 1,024 lines in all.
 
 The target is missed at the longest round trip that the NIC allows, 1.3 us
-(*T* = 1,430 cycles). The hold above then needs about 136 tags for aligned
-and 153 for unaligned traffic, more than the 7-bit tag gives. No policy for
-freeing tags can close the gap on the workload's traffic with the lines that
-the segmenter reads for each packet. A tag carries at most 8 lines and is
-held for at least *T*, and 128 tags are allowed, so at most 1,024 lines land
-in any *T* cycles. The workload's lines carry 63.2 payload bytes on average
-(878,392 bytes in 13,889 lines, bench run ``workload_1p3us`` of run
-backend-16). Even a tag freed in the cycle that its last line lands would
-therefore give at most 1,024 x 63.2 / 1,430 = 45.3 bytes a cycle
-(398.6 Gb/s). The design, which also holds each tag until its
-packet has streamed, gives 326.7 Gb/s in that run.
+(*T* = 1,430 cycles), at the rates of the last column. The hold above then
+needs at least 136 tags for aligned and 153 for unaligned traffic, more than
+the 7-bit tag gives. No policy for freeing tags can close the gap on the
+workload's traffic with the lines that the segmenter reads for each packet.
+A tag carries at most 8 lines and is held for at least *T*, and 128 tags are
+allowed, so at most 1,024 lines land in any *T* cycles. The workload's lines
+carry 63.2 payload bytes on average (878,392 bytes in 13,889 lines, bench
+run ``workload_1p3us`` of run backend-16). Even a tag freed in the cycle that
+its last line lands would therefore give at most 1,024 x 63.2 / 1,430 =
+45.3 bytes a cycle (398.6 Gb/s). The design, which also holds each tag until
+its packet has streamed, gives 326.7 Gb/s on the workload in that run.
 
 The outstanding-tag limit never goes below 9, the most tags that one packet
 takes, because a packet starts only when all its tags have landed.

@@ -157,7 +157,7 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   keeps the verdict of each level at `SIGNOFF OPEN`.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
-  VDD 2.30% (16.1 mV), VSS 1.38% on VDD, which leaves the NIC level 0.20%.
+  VDD 2.30% (16.1 mV), VSS 1.38%, which leaves the NIC level 0.20%.
 - The whole `make signoff` from an empty build folder took 4 hours 50
   minutes at `78455be` (run `release-1.1`), and failed as described below.
   The two sign-off runs and the detailed routes take the machine's memory
