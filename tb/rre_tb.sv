@@ -1745,7 +1745,28 @@ module rre_tb;
   // TEST: SECOND RESET DURING A HELD REGISTER ACCESS
   // A reset ends, the master raises a TAG_LIMIT write in the partial reg_clk cycle after it or just
   // after the first edge, and a second reset is asserted at a swept delay. The master is not reset by
-  // it and holds reg_req through nine reg_clk cycles after it, then lowers it and starts afresh.
+  // it. When the port sees a new reset, the master holds reg_req through nine reg_clk cycles after it,
+  // then lowers it and starts afresh. When the port sees one reset, it holds reg_req until reg_ack.
+  localparam int HELD_ACK_EDGES = 10;          // two edges of reset release, six for the access, one more per crossing
+  localparam longint RACE_PS = 1;
+
+  bit record_rises = 0;
+  longint reg_clk_rises[$];                    // ps
+
+  // Copy $realtime before scaling it, because Verilator takes it as whole ns when it is multiplied in place.
+  function automatic longint now_ps();
+    realtime now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge reg_clk)
+    if (record_rises)
+      reg_clk_rises.push_back(now_ps());
+
+  function automatic bit near(input longint a, input longint b);
+    return a - b <= RACE_PS && b - a <= RACE_PS;
+  endfunction
+
   task automatic test_reset_twice();
     real delays[18] = '{0.3, 1.0, 1.6, 2.5, 3.5, 5.0, 6.5, 8.0, 10.0, 12.5, 15.0, 18.0, 22.0, 27.0, 33.0, 40.0,
                         50.0, 65.0};
@@ -1754,30 +1775,51 @@ module rre_tb;
     string starts[2] = '{"in the partial cycle", "after the first edge"};
     int acknowledged = 0;
     int dropped = 0;
+    int one_reset_rounds = 0;
+    int new_reset_rounds = 0;
+    int race_rounds = 0;
+    int acknowledged_after = 0;
+    int latest_ack_edge = 0;
     bit [31:0] data;
     bit ok;
 
+    record_rises = 1;
     for (int first = 0; first < 3; first++)
       for (int start = 0; start < 2; start++)
         for (int second = 0; second < 3; second++)
           foreach (delays[step]) begin
+            bit first_clk = first != 0;
+            bit first_reg = first != 1;
             bit second_clk = second != 1;
             bit second_reg = second != 0;
+            bit subset = (!second_clk || first_clk) && (!second_reg || first_reg);
             int earlier = 34 + $urandom_range(40);
             int fresh = 75 + $urandom_range(40);
             int expected;
             int edges_after_second = 0;
+            int hold_edges = 9;
             int reg_edges = 0;
             int second_edge = -1;
+            int ack_edge = 0;
             bit held_ack = 0;
+            bit late_ack = 0;
+            bit classified = 0;
+            bit gap_rise = 0;
+            bit boundary_rise = 0;
+            bit one_reset = 0;
+            bit race = 0;
             bit strict;
+            longint first_end;
+            longint second_start;
             string outcome;
             real delay_ns = delays[step] + 0.3 * $urandom_range(1000) / 1000.0;
             string round = $sformatf("%s, request %s, then %s %0.1f ns after it", first_kinds[first], starts[start],
                                      second_kinds[second], delay_ns);
 
             reg_write(ADDR_TAG_LIMIT, earlier);
-            pulse_reset(first != 0, first != 1);
+            reg_clk_rises.delete();
+            pulse_reset(first_clk, first_reg);
+            first_end = now_ps();
             if (start == 1) begin
               @(posedge reg_clk);
               #(REG_DRIVE_NS);
@@ -1792,6 +1834,7 @@ module rre_tb;
               begin
                 #(delay_ns);
                 second_edge = reg_edges;
+                second_start = now_ps();
                 if (second_clk)
                   rst_n = 0;
                 if (second_reg)
@@ -1801,28 +1844,62 @@ module rre_tb;
                 reg_rst_n = 1;
               end
               begin
-                while (edges_after_second < 9) begin
+                while (edges_after_second < hold_edges) begin
                   @(posedge reg_clk);
                   reg_edges++;
                   if (reg_ack && second_edge < 0) begin
                     held_ack = 1;
                     break;
                   end
-                  if (reg_ack)
-                    fail($sformatf("TAG_LIMIT write cut by a second reset (%s): acknowledged %0d reg_clk edges after it",
-                                   round, reg_edges - second_edge));
                   if (second_edge >= 0 && rst_n && reg_rst_n)
                     edges_after_second++;
+
+                  // The round is classified at the first edge after both resets end, when every rise within
+                  // 1 ps of the second reset's start has been recorded.
+                  if (edges_after_second == 1 && !classified) begin
+                    foreach (reg_clk_rises[i]) begin
+                      if (near(reg_clk_rises[i], first_end) || near(reg_clk_rises[i], second_start))
+                        boundary_rise = 1;
+                      else if (reg_clk_rises[i] > first_end && reg_clk_rises[i] < second_start)
+                        gap_rise = 1;
+                    end
+                    one_reset = subset && !gap_rise && !boundary_rise;
+                    race = subset && !gap_rise && boundary_rise;
+                    if (one_reset || race)
+                      hold_edges = HELD_ACK_EDGES;
+                    classified = 1;
+                  end
+
+                  if (reg_ack && !one_reset && !race)
+                    fail($sformatf("TAG_LIMIT write cut by a second reset (%s): acknowledged %0d reg_clk edges after it",
+                                   round, reg_edges - second_edge));
+                  if (reg_ack) begin
+                    late_ack = 1;
+                    ack_edge = edges_after_second;
+                    break;
+                  end
                 end
                 #(REG_DRIVE_NS);
                 reg_req = 0;
               end
             join
+            if (one_reset && !late_ack)
+              fail($sformatf("TAG_LIMIT write raised between two resets that the port sees as one (%s): no reg_ack within %0d reg_clk edges after both ended",
+                             round, HELD_ACK_EDGES));
             repeat (8) begin
               @(posedge reg_clk);
               if (reg_ack)
                 fail($sformatf("TAG_LIMIT write cut by a second reset (%s): reg_ack after reg_req fell", round));
             end
+
+            if (one_reset)
+              one_reset_rounds++;
+            else if (race)
+              race_rounds++;
+            else if (classified)
+              new_reset_rounds++;
+            if (late_ack && ack_edge > latest_ack_edge)
+              latest_ack_edge = ack_edge;
 
             // The handshake is still in reset at the second reg_clk edge after the first reset ends, so
             // a second reset asserted before that edge meets a write that cannot have been taken.
@@ -1830,25 +1907,37 @@ module rre_tb;
             if (held_ack) begin
               acknowledged++;
               expected = rre_ref_model::tag_limit;
+            end else if (late_ack) begin
+              acknowledged_after++;
+              expected = 32'h21;
             end else begin
               dropped++;
               expected = second_clk || first != 0 ? 128 : earlier;
             end
-            outcome = held_ack ? "acknowledged before it" : "dropped";
+            outcome = held_ack ? "acknowledged before it" : late_ack ? "acknowledged after both ended" : "dropped";
+            if (race)
+              $display("reg_clk rise within %0d ps of a reset boundary (%s, first reset ends at %0d ps, second starts at %0d ps): %s",
+                       RACE_PS, round, first_end, second_start, outcome);
             reg_access(0, ADDR_TAG_LIMIT, 0, data, ok);
             if (!ok)
               fail($sformatf("TAG_LIMIT read after a cut write (%s) was not acknowledged", round));
-            else if (data != expected && !(second == 1 && !held_ack && !strict && data == 32'h21))
+            else if (data != expected && !(second == 1 && !held_ack && !late_ack && !strict && data == 32'h21))
               fail($sformatf("TAG_LIMIT after a write cut by a second reset (%s, %s): expected %0d, read %0d",
                              round, outcome, expected, data));
             reg_write(ADDR_TAG_LIMIT, fresh);
             reg_expect(ADDR_TAG_LIMIT, fresh);
             reg_expect(ADDR_ID, BLOCK_ID);
           end
+    record_rises = 0;
 
-    $display("held TAG_LIMIT writes: %0d acknowledged before the second reset, %0d dropped", acknowledged, dropped);
+    $display("held TAG_LIMIT writes: %0d acknowledged before the second reset, %0d dropped, %0d acknowledged after both ended (latest at reg_clk edge %0d), second reset a new one in %0d rounds, one reset with the first in %0d, a race within %0d ps in %0d",
+             acknowledged, dropped, acknowledged_after, latest_ack_edge, new_reset_rounds, one_reset_rounds, RACE_PS,
+             race_rounds);
     if (acknowledged == 0 || dropped == 0)
       fail("bench: the second reset did not fall both before and after the write's acknowledge");
+    if (one_reset_rounds == 0 || new_reset_rounds == 0)
+      fail($sformatf("bench: the sweep gave %0d rounds of one reset and %0d of a new reset, expected both",
+                     one_reset_rounds, new_reset_rounds));
     reg_write(ADDR_TAG_LIMIT, 128);
     check_idle_registers();
   endtask
