@@ -213,6 +213,9 @@ module rre_tb;
   bit stall_position_on = 0;
   int stall_position = 0;                      // beat of the next packet that stalls
   int beat_position = 0;
+  bit stall_armed = 0;                         // one stall after a set number of beats of a packet
+  int stall_armed_beats = 0;
+  int stall_armed_cycles = 0;
 
   always @(posedge clk) begin
     if (rsp_tvalid && rsp_tready && rst_n) begin
@@ -220,6 +223,10 @@ module rre_tb;
       if (stall_position_on && beat_position == stall_position + 1) begin
         rsp_stall_left = 1 + stall_position % 3;
         stall_position++;
+      end
+      if (stall_armed && beat_position == stall_armed_beats) begin
+        rsp_stall_left = stall_armed_cycles;
+        stall_armed = 0;
       end
     end
     if (rsp_stall_left > 0) begin
@@ -380,7 +387,7 @@ module rre_tb;
 
   task automatic reg_access(input bit we, input bit [15:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit ok, input bit may_drop = 0,
-                            input bit immediate = 0);
+                            input bit immediate = 0, input int timeout = REG_TIMEOUT);
     int resets_at_start;
     while (reg_busy)
       @(posedge reg_clk);
@@ -409,10 +416,10 @@ module rre_tb;
       end
       if (reg_resets != resets_at_start)
         break;
-      if (n >= REG_TIMEOUT) begin
+      if (n >= timeout) begin
         if (!may_drop)
           fail($sformatf("register %s %s dropped: no reg_ack within %0d reg_clk cycles",
-                         register_name(addr), access_kind(we), REG_TIMEOUT));
+                         register_name(addr), access_kind(we), timeout));
         break;
       end
     end
@@ -629,6 +636,7 @@ module rre_tb;
     rsp_ready_percent = 100;
     rsp_stall_permille = 0;
     stall_position_on = 0;
+    stall_armed = 0;
     stall_limit = 30000;
 
     host.round_trip = 1100;
@@ -1742,6 +1750,161 @@ module rre_tb;
              rounds, old_packets, early_packets);
   endtask
 
+  // TEST: CONTEXT COMMANDS DURING AN OUTPUT STALL
+  // Queue pair 2 streams aligned 4 KB READs with a short READ of queue pair 3 after each. rsp_tready falls
+  // a few beats before the end of a 4 KB packet, once the release has taken the next packet and before
+  // it decides on it, and stays low for 2,000 cycles. A CTX_CMD in that stall must not wait for it.
+  localparam int STALL_CYCLES = 2000;
+  // The release takes the next packet while the last beats of a 4 KB packet are still in its pipeline.
+  // A stall after beat 58 or 59 of the 65 meets that packet between its context read and its decision,
+  // so every case runs at both.
+  localparam int STALL_BEATS = 58;
+  // An access takes about six reg_clk cycles, and the release's own context read and write-back add a
+  // few clk cycles. The stall lasts 364 reg_clk cycles, so a command held by it overruns this bound.
+  localparam int COMMAND_BOUND = 30;
+  localparam int STREAM_QP = 2;
+  localparam int SHORT_QP = 3;
+  localparam int IDLE_QP = 40;
+
+  bit stream_on = 0;
+
+  task automatic start_stream();
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        @(posedge clk);
+        if (desc_queue.size() < 2) begin
+          send_read(STREAM_QP, random_addr(1), 4096);
+          send_read(SHORT_QP, random_addr(0), $urandom_range(48));
+        end
+      end
+    join_none
+    wait_cycles(500);
+  endtask
+
+  // Returns the queue pair of the packet that follows the stalled one.
+  task automatic stall_packet_end(input int beats, output int waiting_qp);
+    stall_armed_beats = beats;
+    stall_armed_cycles = STALL_CYCLES;
+    stall_armed = 1;
+    while (stall_armed)
+      @(posedge clk);
+
+    waiting_qp = -1;
+    foreach (rre_ref_model::expected_beats[i])
+      if (rre_ref_model::expected_beats[i].beat == 0 &&
+          rre_ref_model::packets.exists(rre_ref_model::expected_beats[i].packet)) begin
+        waiting_qp = rre_ref_model::packets[rre_ref_model::expected_beats[i].packet].qp;
+        break;
+      end
+    if (waiting_qp != SHORT_QP)
+      fail($sformatf("bench: the packet after the stalled 4 KB packet is not a landed packet of QP %0d (QP %0d)",
+                     SHORT_QP, waiting_qp));
+  endtask
+
+  task automatic end_stall();
+    while (rsp_stall_left > 0)
+      @(posedge clk);
+    wait_cycles(400);
+  endtask
+
+  task automatic stalled_command(input bit [31:0] command, input string case_text, input int beats);
+    longint begin_cycle = rre_ref_model::cycle;
+    real waited;
+    string stall_text;
+    bit [31:0] data;
+    bit ok;
+    if (rsp_stall_left < 6 * COMMAND_BOUND)
+      fail($sformatf("bench: CTX_CMD for %s requested with %0d cycles of the stall left", case_text, rsp_stall_left));
+    reg_access(1, ADDR_CTX_CMD, command, data, ok, 0, 0, 4 * STALL_CYCLES);
+    waited = (rre_ref_model::reg_ack_cycle - begin_cycle) * period_ns / reg_period_ns;
+    stall_text = rsp_stall_left > 0 ? "in the stall" : "after the stall ended";
+    if (ok && waited > COMMAND_BOUND)
+      fail($sformatf("CTX_CMD %0d for %s, rsp_tready low for %0d cycles after beat %0d of a 4 KB packet: reg_ack after %0.0f reg_clk cycles (%s), expected within %0d",
+                     command, case_text, STALL_CYCLES, beats, waited, stall_text, COMMAND_BOUND));
+  endtask
+
+  task automatic test_context_stall();
+    int waiting_qp;
+    bit [23:0] msn;
+    bit [23:0] dest = 24'h3A17C2;
+    bit [15:0] pkey = 16'hB00F;
+    bit [31:0] data;
+    host.round_trip = 0;
+    host.jitter = 2;
+    host.pick_window = 4;
+
+    program_context(STREAM_QP, 24'($urandom()));
+    program_context(SHORT_QP, 24'($urandom()));
+    enable_qps(STREAM_QP, 2);
+    reg_write(ADDR_CTRL, 1);
+    while (rre_ref_model::quiet())
+      @(posedge clk);
+
+    for (int beats = STALL_BEATS; beats < STALL_BEATS + 2; beats++) begin
+      start_stream();
+
+      // a read of the waiting packet's queue pair
+      stall_packet_end(beats, waiting_qp);
+      reg_write(ADDR_CTX_QP, waiting_qp);
+      msn = rre_ref_model::sent_msn[waiting_qp];
+      stalled_command(1, "the queue pair of the waiting packet", beats);
+      reg_expect(ADDR_CTX_DEST_QP, rre_ref_model::context_dest[waiting_qp]);
+      reg_expect(ADDR_CTX_PKEY, rre_ref_model::context_pkey[waiting_qp]);
+
+      // The waiting packet writes its MSN back once it is decided, which may come before the read.
+      reg_read(ADDR_CTX_MSN, data);
+      if (data != msn && data != 24'(msn + 1))
+        fail($sformatf("CTX_MSN of QP %0d read in the stall: expected %h or %h, read %h", waiting_qp, msn,
+                       24'(msn + 1), data));
+      rre_ref_model::ctx_msn = data[23:0];
+      end_stall();
+
+      // a write of a queue pair with no packet in flight
+      stall_packet_end(beats, waiting_qp);
+      reg_write(ADDR_CTX_QP, IDLE_QP + beats - STALL_BEATS);
+      reg_write(ADDR_CTX_DEST_QP, $urandom());
+      reg_write(ADDR_CTX_PKEY, $urandom());
+      reg_write(ADDR_CTX_MSN, 24'hFFFFFE);
+      stalled_command(2, "a queue pair with no packet in flight", beats);
+      end_stall();
+      check_context(IDLE_QP + beats - STALL_BEATS, 1);
+
+      // a write of the waiting packet's queue pair
+      stall_packet_end(beats, waiting_qp);
+      dest = dest ^ (24'h000001 | 24'($urandom()));
+      pkey = pkey ^ (16'h0001 | 16'($urandom()));
+      msn = rre_ref_model::sent_msn[waiting_qp] ^ (24'h800000 | 24'($urandom()));
+      reg_write(ADDR_CTX_QP, waiting_qp);
+      reg_write(ADDR_CTX_DEST_QP, dest);
+      reg_write(ADDR_CTX_PKEY, pkey);
+      reg_write(ADDR_CTX_MSN, msn);
+      rre_ref_model::open_context_switch();
+      stalled_command(2, "the queue pair of the waiting packet", beats);
+      begin
+        longint begin_cycle = cycle;
+        while (rre_ref_model::switch_after_ack < 4 && cycle - begin_cycle < 2 * STALL_CYCLES)
+          @(posedge clk);
+        if (rre_ref_model::switch_after_ack < 4)
+          fail($sformatf("bench: only %0d packets of QP %0d started after the CTX_CMD write in the stall",
+                         rre_ref_model::switch_after_ack, waiting_qp));
+      end
+      stream_on = 0;
+      wait_idle();
+      $display("stall after beat %0d: packets of QP %0d after the CTX_CMD write with the new context %0d, with the old %0d",
+               beats, waiting_qp, rre_ref_model::switch_new_packets, rre_ref_model::switch_old_packets);
+      rre_ref_model::close_context_switch();
+
+      // the written context and its MSN at rest
+      reg_write(ADDR_CTX_CMD, 1);
+      reg_expect_model(ADDR_CTX_DEST_QP);
+      reg_expect_model(ADDR_CTX_PKEY);
+      reg_expect_model(ADDR_CTX_MSN);
+    end
+    check_counters();
+    check_idle_registers();
+  endtask
+
   // TEST: SECOND RESET DURING A HELD REGISTER ACCESS
   // A reset ends, the master raises a TAG_LIMIT write in the partial reg_clk cycle after it or just
   // after the first edge, and a second reset is asserted at a swept delay. The master is not reset by
@@ -1853,6 +2016,85 @@ module rre_tb;
     check_idle_registers();
   endtask
 
+  // TEST: REGISTER RESET INSIDE A CORE RESET
+  // rst_n is asserted, reg_rst_n pulses inside it, and the master, which is reset with reg_rst_n, raises a
+  // TAG_LIMIT write in the first reg_clk cycle after reg_rst_n ends and holds it. rst_n ends 0.2 to 2 us
+  // later. The write must then be performed and acknowledged.
+  localparam int OVERLAP_ACK_BOUND = 40;       // reg_clk cycles after rst_n ends
+
+  task automatic test_reset_overlap();
+    real gaps[4] = '{200.0, 500.0, 1000.0, 2000.0};
+    real starts[5] = '{-1.0, 0.05, 0.3, 0.55, 0.8};   // part of the first whole reg_clk cycle, -1 for the partial one
+    int acknowledged = 0;
+    int missed = 0;
+
+    foreach (gaps[g])
+      foreach (starts[s]) begin
+        real reg_release_ns;
+        int edges_after = 0;
+        bit acked = 0;
+        string start_text = starts[s] < 0 ? "in the partial reg_clk cycle" :
+                            $sformatf("%0.2f into the first whole reg_clk cycle", starts[s]);
+        string round = $sformatf("rst_n released %0.1f us after reg_rst_n, request %s", gaps[g] / 1000.0,
+                                 start_text);
+
+        // rst_n, then reg_rst_n alone inside it
+        @(posedge clk);
+        #(period_ns * (0.1 + 0.8 * $urandom_range(1000) / 1000.0));
+        started = 1;
+        rst_n = 0;
+        #2.0;
+        reg_rst_n = 0;
+        #(RESET_MIN_NS);
+        reg_rst_n = 1;
+        reg_release_ns = $realtime;
+
+        // request in the first reg_clk cycle after reg_rst_n
+        if (starts[s] < 0) begin
+          #0.1;
+        end else begin
+          @(posedge reg_clk);
+          #(starts[s] * reg_period_ns);
+        end
+        reg_req = 1;
+        reg_we = 1;
+        reg_addr = ADDR_TAG_LIMIT;
+        reg_wdata = 32'h46;
+        rre_ref_model::on_tag_limit_request(32'h46);
+
+        fork
+          begin
+            #(reg_release_ns + gaps[g] - $realtime);
+            rst_n = 1;
+          end
+          while (!acked && edges_after < OVERLAP_ACK_BOUND) begin
+            @(posedge reg_clk);
+            if (reg_ack && rst_n && reg_rst_n)
+              acked = 1;
+            else if (rst_n)
+              edges_after++;
+          end
+        join
+        #(REG_DRIVE_NS);
+        reg_req = 0;
+        @(posedge reg_clk);
+        repeat (2) @(posedge clk);
+
+        if (acked) begin
+          acknowledged++;
+          reg_expect(ADDR_TAG_LIMIT, 32'h46);
+        end else begin
+          missed++;
+          fail($sformatf("TAG_LIMIT write held from the first reg_clk cycle after reg_rst_n (%s): no reg_ack within %0d reg_clk cycles after rst_n ended",
+                         round, OVERLAP_ACK_BOUND));
+        end
+      end
+
+    $display("TAG_LIMIT writes raised between reg_rst_n and rst_n: %0d acknowledged, %0d never", acknowledged, missed);
+    reg_write(ADDR_TAG_LIMIT, 128);
+    check_idle_registers();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1885,11 +2127,15 @@ module rre_tb;
         test_reset_handshake();
         next_phase("reset_twice");
         test_reset_twice();
+        next_phase("reset_overlap");
+        test_reset_overlap();
       end
       "short_packets": begin
         test_short_packets();
         next_phase("context_write");
         test_context_write();
+        next_phase("context_stall");
+        test_context_stall();
       end
       "tags": test_tags();
       default: fail($sformatf("unknown test %s", test));
