@@ -366,6 +366,7 @@ module rre #(
     .ctx_access_valid     (access_valid),
     .ctx_cmd_write        (cmd_write_issue),
     .ctx_cmd_qp           (cmd_qp),
+    .ctx_cmd_write_data   (cmd_write_data),
     .ctx_access_write     (access_write),
     .ctx_access_qp        (access_qp),
     .ctx_access_write_data(access_write_data),

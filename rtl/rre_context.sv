@@ -42,8 +42,8 @@ module rre_context (
   logic [63:0] ram_read_data;
 
   // MEMORY PORT
-  // A register command takes any cycle that the release leaves free. The release drops its MSN write-back
-  // when a command writes the same queue pair after its context read.
+  // A register command takes any cycle that the release leaves free. A command write to the queue pair
+  // that the release has read is also taken into the release's copy of the word.
   assign cmd_issue       = cmd_valid && !cmd_busy && !access_valid;
   assign cmd_write_issue = cmd_issue && cmd_write;
 

@@ -32,6 +32,7 @@ module rre_release #(
   input  logic [63:0]  ctx_access_read_data,
   input  logic         ctx_cmd_write,         // a register command writes the context in this cycle
   input  logic [7:0]   ctx_cmd_qp,
+  input  logic [63:0]  ctx_cmd_write_data,
   output logic [7:0]   ctx_lookup_qp,
   input  logic         ctx_lookup_error,
   input  logic [1:0]   ctx_lookup_epoch,
@@ -129,7 +130,8 @@ module rre_release #(
   logic         header_aeth;
   logic         write_back_due;
   logic         context_written;         // a register command writes this queue pair in DECIDE
-  logic         context_stale;
+  logic [23:0]  written_msn;
+  logic [23:0]  written_msn_next;
   logic         header_due;
   logic         header_bank;
   logic         header_nak;
@@ -246,10 +248,10 @@ module rre_release #(
 
   // CONTEXT PORT
   // The context and the error bits are read straight from the tag table
-  // output in RECORD. The MSN write-back after the decision rewrites the
-  // whole word read there, so it is dropped when a register command has
-  // written this queue pair since. The command's values then stand, as if
-  // written after the write-back.
+  // output in RECORD. A register command may write this queue pair's
+  // context after that read and before the decision. Its word then replaces
+  // the one read, so that the packet carries the new context and the MSN
+  // write-back continues from the written MSN instead of overwriting it.
   assign ctx_access_valid      = state == RECORD || write_back_due;
   assign ctx_access_write      = state != RECORD;
   assign ctx_access_qp         = state == RECORD ? tt_read_data[7:0] : record_qp;
@@ -266,14 +268,6 @@ module rre_release #(
 
   assign context_written = state == DECIDE && ctx_cmd_write && ctx_cmd_qp == record_qp;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || state == RECORD) begin
-      context_stale <= 1'b0;
-    end else if (context_written) begin
-      context_stale <= 1'b1;
-    end
-  end
-
   // The incremented MSN is registered with the word, as a carry tree,
   // because the macro read leaves no time for a ripple carry.
   assign read_msn = ctx_access_read_data[63:40];
@@ -284,8 +278,15 @@ module rre_release #(
     end
   end
 
+  assign written_msn      = ctx_cmd_write_data[63:40];
+  assign written_msn_next = written_msn + 24'd1;
+
+  // The command is later than the read whose data comes in the first DECIDE cycle, so it wins.
   always_ff @(posedge clk) begin
-    if (context_due) begin
+    if (context_written) begin
+      context_word     <= ctx_cmd_write_data;
+      context_msn_next <= written_msn_next;
+    end else if (context_due) begin
       context_word     <= ctx_access_read_data;
       context_msn_next <= read_msn_next;
     end
@@ -434,7 +435,7 @@ module rre_release #(
       header_due     <= 1'b0;
       free_decided   <= 1'b0;
     end else begin
-      write_back_due <= decide && !drain && !nak && message_end && !context_stale && !context_written;
+      write_back_due <= decide && !drain && !nak && message_end;
       header_due     <= decide && !drain;
       free_decided   <= decide && (drain || nak || plan_lines == 7'd0);
     end
