@@ -477,7 +477,16 @@ event that meets the clearing write is counted after the clear.
 RC counters are read-only and cleared by any write. The context is not reset
 and is written by software before a queue pair is enabled. When the release
 needs the context in the same cycle as a ``CTX_CMD``, the release goes first
-and the command waits.
+and the command waits. The release uses the port in two cycles of a packet,
+so a command is never held by a stall on ``rsp_``.
+
+A ``CTX_CMD`` write may also be made while packets of its queue pair leave.
+Each packet carries the context as it stands when the packet is decided in
+the release, which is about 8 cycles before its first beat while
+``rsp_tready`` is high, and the MSN continues from the written value. Every
+packet decided after the acknowledge therefore carries the new context. A
+packet that was decided before the write and is then held by a stall on
+``rsp_`` leaves with the old context, even after the acknowledge.
 
 Resets
 ------

@@ -215,10 +215,14 @@ What it leaves out:
   checked by the RTL assertion on the release.
 * Poison, NAK, stomp and draining, which the message model covers. A drained
   tag is freed at the head with no staging read, which adds no new access.
-* Register commands on the context port. The release holds them off from
-  its context read in RECORD to its MSN write-back, and the model joins that
-  read and the decision in one step, so it has no cycle in that span. The
-  hold is checked by the second phase of the bench run ``short_packets``.
+* Register commands on the context port. A command takes any cycle in which
+  the release does not use the port. A command write to the queue pair whose
+  context the release has read and not yet decided replaces the release's
+  copy of the word, so the packet carries the new context and the MSN
+  write-back continues from the written MSN. The model joins the context
+  read and the decision in one step and has no cycle between them, so this
+  is checked by the bench (phases ``context_write`` and ``context_stall`` of
+  the run ``short_packets``).
 * A lower bound on the host round trip. Lines may come back the cycle after
   the read, which covers the real 1 us and more.
 * The ECC value and the rotation of bytes.
@@ -365,8 +369,10 @@ it.
      - context read data
      - MSN plus one for a Last or Only packet, written back whole at the
        edge after its decision
-     - No start in this cycle. A register command waits from the context
-       read to the write-back, because the write-back would overwrite it.
+     - No start in this cycle. A register command that writes the same
+       queue pair between the context read and the decision replaces the
+       word that is written back. A register command waits only in the
+       cycles of the context read and the write-back.
    * - Stage 1, read and row group mux
      - macro output of the group read at the previous edge
      - stage 1 register, MSN register for the packet's first beat
