@@ -67,11 +67,14 @@ Clocks, resets and modes
   because ASAP7 has no scan flop with an asynchronous reset.
 * The handshake halves use a reset of their own, made from both raw resets
   and synchronized into each domain, so that they stay in reset while either
-  domain is.
+  domain is. The ``reg_clk`` half also samples each reset pin through a
+  two-flop synchronizer of its own, to find every assertion of a reset, even
+  one asserted while the handshake reset is still being released.
 * The only crossings are the register handshake (a request toggle and a
   response toggle, each through a two-flop synchronizer, with the request
   and the read data held stable in flops while the toggle crosses) and the
-  resets. The constraints bound them with ``set_max_delay`` of 900 ps with
+  resets, which also reach the two reset pin synchronizers of the register
+  port. The constraints bound them with ``set_max_delay`` of 900 ps with
   ``-ignore_clock_latency``, under one ``clk`` period, and there is no false
   path between the clocks.
 * Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz,
