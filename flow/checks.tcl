@@ -48,8 +48,31 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set file [open $report]
 set unconstrained [read $file]
 close $file
-if {[string trim $unconstrained] ne ""} {
-    puts $unconstrained
+
+# check_setup lists an endpoint whose only start is an asynchronous input, which has no input delay, even
+# when a crossing bound times it (the reset pins reach the register port's synchronizers). Such an endpoint
+# is accepted once a path from a reset port to it is found under its set_max_delay, and any other line fails.
+set left {}
+set bounded {}
+foreach line [split $unconstrained \n] {
+    if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} continue
+    if {[regexp {^\s+(\S+)$} $line -> name] && [llength [get_pins -quiet $name]]} {
+        set path [find_timing_paths -to [get_pins $name] -path_delay max]
+        if {[llength $path] && [get_full_name [get_property $path startpoint]] in {rst_n reg_rst_n}
+                && [get_property $path slack] ne "INF"} {
+            lappend bounded "$name from [get_full_name [get_property $path startpoint]], slack [get_property $path slack]"
+            continue
+        }
+    }
+    if {[string trim $line] ne ""} {
+        lappend left $line
+    }
+}
+foreach line $bounded {
+    puts "checks: bounded by a reset crossing only: $line"
+}
+if {[llength $left]} {
+    puts [join $left \n]
     lappend failures "timing setup is incomplete"
 }
 

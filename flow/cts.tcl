@@ -382,44 +382,53 @@ foreach gate [$block getInsts] {
         dict incr tap_loads $tap
     }
 }
-# A tap net that would take more than tap_loads_max gates gets a BUFx12 of its own for them instead, fed
-# beside the net's driver from the same net, so that it comes about as late as the tap net: with no such
+# A tap net that would take more than tap_loads_max gates gets BUFx12s of their own for them instead, fed
+# beside the net's driver from the same net, so that they come about as late as the tap net: with no such
 # buffer, 13 skid gate copies on one BUFx12 net read up to 75 ps of clock pin slew at TT at global route
-# (trial U5).
+# (trial U5). One buffer for all of them still read 59.7 ps on 20 skid gate copies against the 57 ps gate
+# (run backend-17), so the gates are split by location into groups of at most tap_buffer_loads_max, each
+# with a buffer at its centre.
 set tap_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap_buffer_loads_max 8
 set tap_buffers 0
 set gates_on [dict create]
 foreach {gate tap} $taps { dict lappend gates_on $tap $gate }
 set old_nets {}
 dict for {tap gates} $gates_on {
-    set target $tap
     set driver [clock_driver_of $tap]
     set parent NULL
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set parent [[tree_input [$driver getInst]] getNet]
     }
+    set groups [list [lmap gate $gates { list $gate 0 0 }]]
     if {[llength $gates] > $tap_loads_max && $parent ne "NULL"} {
-        incr tap_buffers
-        set buffer [odb::dbInst_create $block $tap_buffer_master clktap_$tap_buffers]
-        set target [odb::dbNet_create $block clktap_net_$tap_buffers]
-        $target setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm Y] connect $target
-        set xs {}
-        set ys {}
+        set sinks {}
         foreach gate $gates {
             lassign [[$gate findITerm CLK] getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
+            lappend sinks [list $gate $x $y]
         }
-        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        $buffer setPlacementStatus PLACED
+        set groups [split_by_location $sinks $tap_buffer_loads_max]
     }
-    foreach gate $gates {
-        set input [$gate findITerm CLK]
-        lappend old_nets [$input getNet]
-        $input disconnect
-        $input connect $target
+    foreach group $groups {
+        set target $tap
+        if {[llength $gates] > $tap_loads_max && $parent ne "NULL"} {
+            incr tap_buffers
+            set buffer [odb::dbInst_create $block $tap_buffer_master clktap_$tap_buffers]
+            set target [odb::dbNet_create $block clktap_net_$tap_buffers]
+            $target setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $target
+            set xs [lmap sink $group { lindex $sink 1 }]
+            set ys [lmap sink $group { lindex $sink 2 }]
+            $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $buffer setPlacementStatus PLACED
+        }
+        foreach sink $group {
+            set input [[lindex $sink 0] findITerm CLK]
+            lappend old_nets [$input getNet]
+            $input disconnect
+            $input connect $target
+        }
     }
 }
 set removed_nets [dict create]

@@ -2,6 +2,8 @@
 module rre_reg_port (
   input  logic        reg_clk,
   input  logic        handshake_reset_n,     // both domains out of reset, synchronized to reg_clk
+  input  logic        core_reset_n,          // rst_n pin
+  input  logic        port_reset_n,          // reg_rst_n pin
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -21,11 +23,15 @@ module rre_reg_port (
 );
 
   logic        req_q;
-  logic [1:0]  req_history;
+  logic        req_before;
   logic        we_q;
   logic [15:2] addr_q;
   logic [31:0] wdata_q;
-  logic        in_reset_q;
+  logic        core_reset_sync;
+  logic        core_reset_sync_q;
+  logic        port_reset_sync;
+  logic        port_reset_sync_q;
+  logic        reset_asserted;
   logic        seen_low;
   logic        busy;
   logic        response_sync;
@@ -53,23 +59,44 @@ module rre_reg_port (
     .q      (response_sync)
   );
 
-  // HANDSHAKE
-  assign take = req_q & seen_low & ~busy;
-  assign done = busy & (response_sync == request_toggle);
+  // RESET ASSERTIONS
+  // Each reset pin has a synchronizer of its own, because a reset can be asserted again while the
+  // handshake reset is still being released, and that reset never shows in it.
+  rre_sync u_sync_core_reset (
+    .clk    (reg_clk),
+    .reset_n(1'b1),
+    .d      (core_reset_n),
+    .q      (core_reset_sync)
+  );
+
+  rre_sync u_sync_port_reset (
+    .clk    (reg_clk),
+    .reset_n(1'b1),
+    .d      (port_reset_n),
+    .q      (port_reset_sync)
+  );
 
   always_ff @(posedge reg_clk) begin
-    in_reset_q  <= ~handshake_reset_n;
-    req_history <= {req_history[0], req_q};
+    core_reset_sync_q <= core_reset_sync;
+    port_reset_sync_q <= port_reset_sync;
   end
 
-  // An access in flight at a reset is dropped, so reg_req must be seen low again. The flag is held clear
-  // while the handshake reset is low, because a second reset can start while the first is still being
-  // synchronized. Once out of reset, reg_req counts as seen low if it was low at the last reg_clk edge
-  // inside the reset (three edges back), so that a request raised as the reset pin ends is taken.
+  assign reset_asserted = (core_reset_sync_q & ~core_reset_sync) | (port_reset_sync_q & ~port_reset_sync);
+
+  // HANDSHAKE
+  assign take = req_q & seen_low & ~busy & handshake_reset_n;
+  assign done = busy & (response_sync == request_toggle);
+
+  // An access in flight at a reset is dropped, so reg_req must be seen low after the reset is asserted,
+  // inside the reset or after it. The assertion is known two edges late, at which point the flag restarts
+  // from the two samples of reg_req taken since.
   always_ff @(posedge reg_clk) begin
-    if (!handshake_reset_n || take) begin
+    req_before <= req_q;
+    if (reset_asserted) begin
+      seen_low <= ~req_q | ~req_before;
+    end else if (take) begin
       seen_low <= 1'b0;
-    end else if (!req_q || (in_reset_q && !req_history[1])) begin
+    end else if (!req_q) begin
       seen_low <= 1'b1;
     end
   end
