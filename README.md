@@ -15,12 +15,41 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 | Release | Commit | Runs | Verdict |
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
-| 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9 |
+| 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9. Its RTL has the two defects that 1.2 mends |
+| 1.2 | not laid out | `backend-17` (not finished) | None yet. `main` holds its RTL, tests and flow |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
-"Release 1.0 measured by class"). It should not be integrated, because of
-the two defects below.
+"Release 1.0 measured by class"). Neither 1.0 nor 1.1 should be integrated,
+because of the defects below.
+
+### Release 1.2
+
+Release 1.2 is the RTL of release 1.1 with two repairs:
+
+- A `CTX_CMD` could wait for as long as a stall on `rsp_` held the release,
+  and no other register could be reached meanwhile. A command now takes any
+  cycle in which the release does not use the context port. A command
+  write to the queue pair whose context the release has read and not yet
+  decided replaces the release's copy of the word, so that packet carries
+  the new context and the MSN write-back continues from the written MSN.
+- An access raised after `reg_rst_n` ended, while `rst_n` was still
+  asserted, was never taken. The register port now finds each assertion of
+  either reset through a synchronizer on each reset pin, and counts
+  `reg_req` low at any `reg_clk` edge after it, inside the reset or after.
+
+Each has a bench phase that fails on 1.1's RTL and passes on 1.2's
+(`context_stall` of the run `short_packets` and `reset_overlap` of the run
+`reset_handshake`, verification notes). The interface now states that a
+pin asserted again before any `reg_clk` edge has sampled it high is one
+reset for the register port, and the phase `reset_twice` checks that. The
+slew patch now runs at FF as well as SS, and the tree feeds large groups of
+gate copies from several tap buffers.
+
+1.2 is to be laid out anew on the frozen outline with the same pins and pin
+order, as 1.1 was. That run, `backend-17`, and the `make signoff` that
+judges it have not been recorded, so no layout of 1.2 exists yet and the
+figures below are 1.1's.
 
 ### Release 1.1
 
@@ -30,13 +59,15 @@ repair, on the frozen outline with the same pins, pin order and clock
 latency, and with spare cells for metal-only ECOs:
 
 - A `CTX_CMD` write to a queue pair whose packets were leaving could be
-  acknowledged and then overwritten by the release's MSN write-back. The
-  release now holds register commands off from its context read to its
-  write-back.
+  acknowledged and then overwritten by the release's MSN write-back. 1.1
+  held register commands off from the release's context read to its
+  write-back, which let a stall on `rsp_` hold a command (mended in 1.2).
 - A register access raised after one reset and held across a second reset,
   asserted while the first was still being synchronized, was performed and
-  acknowledged after `reg_req` fell. The port now keeps its seen-low flag
-  clear for as long as the handshake reset is low.
+  acknowledged after `reg_req` fell. 1.1 kept the port's seen-low flag clear
+  for as long as the handshake reset was low, which left an access raised
+  between the end of `reg_rst_n` and a longer `rst_n` untaken (mended in
+  1.2).
 
 Each has a bench phase that fails on 1.0's RTL and passes on 1.1's
 (verification notes; run record "Backend-16"). The repairs were laid out
@@ -166,8 +197,8 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   at 8 threads (three runs on one scan database gave three databases, with
   equal reports). A `make signoff` at `78455be` from an empty build folder
   (4 hours 50 minutes) therefore built another layout, which failed sign-off:
-  7 pins 2 ps over the slew limit at FF in `rre` (the slew patch judges SS
-  alone), and an ECO list in `rre_eco` that differs from the committed one
+  7 pins 2 ps over the slew limit at FF in `rre` (the slew patch then judged
+  SS alone, and now runs at FF as well), and an ECO list in `rre_eco` that differs from the committed one
   (run record "Release-1.1"). Release 1.1 rests on `backend-16`'s build;
   a clean rebuild does not yet reproduce it.
 - The register port's first access after a reset takes one `reg_clk` edge
