@@ -315,6 +315,15 @@ OpenROAD (cells and macros).
      - 0
      - as ``backend-16``
      - 36,558 (cells 10,422, macros 26,136)
+   * - ``backend-17``
+     - release 1.2: the RTL repairs of ``490cdc4`` with the flow of ``988fd17`` (third start; the second failed the tree gate at global route, 59.7 ps)
+     - +8.6 (flow)
+     - 0.0
+     - +4.4 / +4.1 (flow)
+     - 966 / 1,125
+     - 0
+     - 0 violations after detailed route (39 min)
+     - not read
 
 Records:
 
@@ -341,6 +350,7 @@ Records:
 * ``backend-15``: :doc:`2026-12-27-backend-15`
 * ``backend-16``: :doc:`2026-12-28-backend-16`
 * ``release-1.1``: :doc:`2026-12-29-release-1.1`
+* ``backend-17``: :doc:`2026-12-29-backend-17`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

@@ -16,7 +16,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
 | 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9. Its RTL has the two defects that 1.2 mends |
-| 1.2 | not laid out | `backend-17` (not finished) | None yet. `main` holds its RTL, tests and flow |
+| 1.2 | not released | `backend-17` | Laid out; no whole `make signoff` recorded yet, so not judged |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -46,9 +46,10 @@ reset for the register port, and the phase `reset_twice` checks that. The
 slew patch now runs at FF as well as SS, and the tree feeds large groups of
 gate copies from several tap buffers.
 
-1.2 is to be laid out anew on the frozen outline with the same pins and pin
-order, as 1.1 was. That run, `backend-17`, and the `make signoff` that
-judges it have not been recorded, so no layout of 1.2 exists yet and the
+1.2 was laid out anew on the frozen outline with the same pins and pin
+order, as 1.1 was (run `backend-17`: setup +8.6 ps at SS, hold +4.4 and
++4.1 ps at SS and FF by the flow's own timing, 0 route violations). The
+whole `make signoff` that judges both levels has not been recorded, so the
 figures below are 1.1's.
 
 ### Release 1.1
