@@ -324,6 +324,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 violations after detailed route (39 min)
      - not read
+   * - ``release-1.2``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``2d7fca0`` over ``backend-17``'s build, every stage by digest: ``rre`` SIGNOFF OPEN (only the listed 1.3 us goal); ``rre_eco`` and the own scripts not recorded
+     - +8.6 (sign-off)
+     - 0.0
+     - +4.1 (sign-off)
+     - 966 / 1,125
+     - 0
+     - as ``backend-17``
+     - not read
 
 Records:
 
@@ -351,6 +360,7 @@ Records:
 * ``backend-16``: :doc:`2026-12-28-backend-16`
 * ``release-1.1``: :doc:`2026-12-29-release-1.1`
 * ``backend-17``: :doc:`2026-12-29-backend-17`
+* ``release-1.2``: :doc:`2026-12-29-release-1.2`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

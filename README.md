@@ -16,7 +16,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
 | 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9. Its RTL has the two defects that 1.2 mends |
-| 1.2 | not released | `backend-17` | Laid out; no whole `make signoff` recorded yet, so not judged |
+| 1.2 | `2d7fca0` | `backend-17`, `release-1.2` | Not signed off: `rre` `SIGNOFF OPEN`, open only the listed 1.3 us throughput goal; the verdict of `rre_eco` and the own scripts of that make are not recorded |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -47,10 +47,18 @@ slew patch now runs at FF as well as SS, and the tree feeds large groups of
 gate copies from several tap buffers.
 
 1.2 was laid out anew on the frozen outline with the same pins and pin
-order, as 1.1 was (run `backend-17`: setup +8.6 ps at SS, hold +4.4 and
-+4.1 ps at SS and FF by the flow's own timing, 0 route violations). The
-whole `make signoff` that judges both levels has not been recorded, so the
-figures below are 1.1's.
+order, as 1.1 was (run `backend-17`), and `rre_eco` was built again on it
+(53 changed instances, setup +5.7 ps at the new capacitance). One `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout at `2d7fca0` judged
+`rre` on that build, every stage taken by its content digest (run
+`release-1.2`):
+
+    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
+
+with setup +8.6 ps, hold +4.1 ps, 128.18 mW and 422.5 Gb/s at 1.0 us
+(329.8 at 1.3 us). The verdict of `rre_eco` and the own scripts of that
+make were not recorded, so release 1.2 is not complete, and the figures
+below are 1.1's.
 
 ### Release 1.1
 
@@ -89,7 +97,7 @@ instances (9 banned cells swapped, 29 resized for setup, 3 buffers), routed
 
 | Figure | 1.0 (`backend-11`) | 1.1 target | 1.1 (`backend-16`) |
 |---|---|---|---|
-| `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 127.61 mW |
+| `power_mw`, `rre`, sign-off on the workload | 136.7 | at most 130.0 | 127.61 mW (1.2: 128.18 mW, run `release-1.2`) |
 | `power_mw`, `rre_eco` | 137.3 | at most 131.0 | 128.17 mW |
 | Hold cells, tree / global route / final | 2,878 / 3,198 / 3,299 | at most 1,600 / 1,800 / 2,000 | 1,144 / 1,213 / 1,257 |
 | Cells, spares and their ties aside, final | 73,202 | at most 70,000 | 68,750 (`make cell-classes`) |
