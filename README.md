@@ -188,13 +188,17 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
 ## What is open
 
 - The 1.3 us throughput goal of both levels is missed and listed in
-  `signoff/pending`: 326.7 Gb/s against 400 on the workload's traffic. A
+  `signoff/pending`: 329.8 Gb/s against 400 on the workload's traffic in
+  run `release-1.2` (326.7 in 1.1). A
   tag carries at most 8 lines and is held for at least the round trip, so
   128 tags bound this traffic, at 63.2 payload bytes a line, at 398.6 Gb/s
   even if a tag were freed as its last line lands. The design holds a tag
   until its packet has streamed. No policy for freeing tags can reach 400
   here with the lines that the segmenter reads for each packet. This alone
   keeps the verdict of each level at `SIGNOFF OPEN`.
+- Release 1.2's `make signoff` (run `release-1.2`) judged `rre`, but its
+  `rre_eco` verdict and the own scripts of both levels were not recorded, so
+  1.2 has no complete sign-off record yet.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38%, which leaves the NIC level 0.20%.
