@@ -45,8 +45,27 @@ of 39, drc and lvs. Its figures as written by ``--record``:
      - 61,725
      - 62,088
 
-The ``rre_eco`` level's sign-off run had started, and had passed lock,
-rebuilt (the committed ECO list equals the built one), size, structure,
-design, bench and equiv, when this record was written. Its verdict, the
-own scripts of both levels and the make's verdict lines are not recorded
-here, and ``runs/signoff.csv`` still holds release 1.1's figures.
+The make's verdict lines::
+
+    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record; own scripts: 1 of 13 failed (recovery-targets)
+    rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: frozen; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
+
+Two failures remain, and neither has a fix yet:
+
+* ``recovery-targets`` (own script of ``rre``): the mean clk register
+  arrival moved from release 1.0's by more than the 10 ps that a drop-in
+  allows, at SS and TT::
+
+      recovery_targets: FAIL mean arrival at SS 488.2 ps, release 1.0 476.0 ps, more than 10.0 ps apart
+      recovery_targets: FAIL mean arrival at TT 368.1 ps, release 1.0 357.8 ps, more than 10.0 ps apart
+      recovery_targets: mean arrival at FF 300.5 ps, release 1.0 291.1 ps: passed
+
+  The tree of ``988fd17`` feeds the skid gate copies from eight tap buffers
+  instead of few, which is the likely cause; it has not been traced.
+* ``frozen`` of ``rre_eco``: the ECO's legalization moved three cells of
+  ``rre`` that it did not change::
+
+      fail placement: 3 changes: rebuffer14917 (was 120.312 163.08 R0, is 119.988 163.08 R0), rebuffer15887 (was 206.712 199.53 MX, is 206.388 199.53 MX), wire17218 (was 120.69 177.66 R0, ...
+
+``runs/signoff.csv`` as ``--record`` wrote it was not committed, and still
+holds release 1.1's figures.

@@ -325,7 +325,7 @@ OpenROAD (cells and macros).
      - 0 violations after detailed route (39 min)
      - not read
    * - ``release-1.2``
-     - ``make signoff SIGNOFF_ARGS=--record`` at ``2d7fca0`` over ``backend-17``'s build, every stage by digest: ``rre`` SIGNOFF OPEN (only the listed 1.3 us goal); ``rre_eco`` and the own scripts not recorded
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``2d7fca0`` over ``backend-17``'s build, every stage by digest: ``rre`` SIGNOFF OPEN (only the listed 1.3 us goal), own script recovery-targets failed (arrival); ``rre_eco`` SIGNOFF FAIL on frozen (3 cells moved)
      - +8.6 (sign-off)
      - 0.0
      - +4.1 (sign-off)

@@ -16,7 +16,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
 | 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9. Its RTL has the two defects that 1.2 mends |
-| 1.2 | `2d7fca0` | `backend-17`, `release-1.2` | Not signed off: `rre` `SIGNOFF OPEN`, open only the listed 1.3 us throughput goal; the verdict of `rre_eco` and the own scripts of that make are not recorded |
+| 1.2 | `2d7fca0` | `backend-17`, `release-1.2` | Not signed off: `rre` `SIGNOFF OPEN` (only the 1.3 us goal) with own script recovery-targets failed (mean clk arrival 12.2 ps over 1.0's at SS); `rre_eco` `SIGNOFF FAIL` on frozen (3 cells moved by the ECO's legalization) |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -55,9 +55,13 @@ signoff SIGNOFF_ARGS=--record` from a clean checkout at `2d7fca0` judged
 
     rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
 
-with setup +8.6 ps, hold +4.1 ps, 128.18 mW and 422.5 Gb/s at 1.0 us
-(329.8 at 1.3 us). The verdict of `rre_eco` and the own scripts of that
-make were not recorded, so release 1.2 is not complete, and the figures
+    rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: frozen; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
+
+`rre` gives setup +8.6 ps, hold +4.1 ps, 128.18 mW and 329.8 Gb/s at 1.3
+us, but its own script recovery-targets fails: the mean clk arrival is
+488.2 ps at SS and 368.1 at TT, over 10 ps from 1.0's. `rre_eco` fails
+frozen, because its legalization moved three unchanged cells of `rre`.
+Neither failure is mended, so release 1.2 is not complete, and the figures
 below are 1.1's.
 
 ### Release 1.1
@@ -196,9 +200,9 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   until its packet has streamed. No policy for freeing tags can reach 400
   here with the lines that the segmenter reads for each packet. This alone
   keeps the verdict of each level at `SIGNOFF OPEN`.
-- Release 1.2's `make signoff` (run `release-1.2`) judged `rre`, but its
-  `rre_eco` verdict and the own scripts of both levels were not recorded, so
-  1.2 has no complete sign-off record yet.
+- Release 1.2 (run `release-1.2`): `rre`'s mean clk arrival is 12.2 ps
+  (SS) and 10.3 ps (TT) later than 1.0's, against 10 ps, and the ECO of
+  `rre_eco` moved three unchanged cells (frozen fails).
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38%, which leaves the NIC level 0.20%.
