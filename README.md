@@ -50,11 +50,10 @@ gate copies from several tap buffers.
 order, as 1.1 was (run `backend-17`), and `rre_eco` was built again on it
 (53 changed instances, setup +5.7 ps at the new capacitance). One `make
 signoff SIGNOFF_ARGS=--record` from a clean checkout at `2d7fca0` judged
-`rre` on that build, every stage taken by its content digest (run
+both levels on that build, every stage taken by its content digest (run
 `release-1.2`):
 
-    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
-
+    rre: SIGNOFF OPEN rre (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record; own scripts: 1 of 13 failed (recovery-targets)
     rre_eco: SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: frozen; open: goals; not applicable: antenna, levels, faults, record; own scripts: 9 of 9 passed
 
 `rre` gives setup +8.6 ps, hold +4.1 ps, 128.18 mW and 329.8 Gb/s at 1.3
