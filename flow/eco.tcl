@@ -199,14 +199,16 @@ eco_slack "SS clock gates" $slack_file
 
 start_eco_repair
 set before [instance_states]
-repair_design
+repair_in_place $before { repair_design }
 eco_slack "SS electrical repair" $slack_file
 finish_eco_repair $before "slew or capacitance repair at SS"
 
 start_eco_repair
 set before [instance_states]
-repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
-repair_hold
+repair_in_place $before {
+    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
+    repair_hold
+}
 finish_eco_repair $before "timing repair at SS"
 eco_slack "SS repaired" $slack_file
 close $slack_file

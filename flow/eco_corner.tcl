@@ -26,16 +26,18 @@ eco_slack "$step before" $slack_file
 # REPAIR
 start_eco_repair
 set before [instance_states]
-if {"design" in $repairs} {
-    repair_design
-}
-if {"setup" in $repairs} {
-    # Pin swaps are left out: with the swapped nets estimated, a swap looked like 24 ps of gain that the
-    # route did not keep (run backend-8).
-    repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
-}
-if {"hold" in $repairs} {
-    repair_hold
+repair_in_place $before {
+    if {"design" in $repairs} {
+        repair_design
+    }
+    if {"setup" in $repairs} {
+        # Pin swaps are left out: with the swapped nets estimated, a swap looked like 24 ps of gain that the
+        # route did not keep (run backend-8).
+        repair_timing -setup -setup_margin 5 -sequence "vt_swap,sizeup" -max_passes 10 -verbose
+    }
+    if {"hold" in $repairs} {
+        repair_hold
+    }
 }
 finish_eco_repair $before "[join $repairs " and "] repair at $corner"
 
@@ -49,7 +51,7 @@ if {"design" in $repairs} {
     eco_slack "$step legalized" $slack_file
     start_eco_repair
     set before [instance_states]
-    repair_design
+    repair_in_place $before { repair_design }
     finish_eco_repair $before "slew repair at $corner after legalization"
 }
 eco_slack "$step repaired" $slack_file

@@ -233,11 +233,79 @@ proc record_changes {before after reason} {
     return $movable
 }
 
-# Only instances that the session added or resized to another width may move, and the incremental
+# START PLACES AT rre_eco
+# Sign-off's frozen check holds every cell of rre's final database where it was, and run release-1.2
+# failed it on three buffers that the repair had widened and legalization had then shifted by up to
+# 0.32 um. At that level a resized cell therefore keeps its origin: a wider master stays only where it
+# fits there, inside its row and clear of every cell of the start, and otherwise the cell takes its old
+# master back and is marked dont touch, so that the repair, run again, finds another way. Returns the
+# number of cells whose resize was undone; at rre it does nothing, since legalization may move them there.
+proc undo_moving_resizes {before} {
+    global eco_level
+    if {$eco_level ne "rre_eco"} { return 0 }
+    set block [ord::get_db_block]
+    set resized {}
+    set boxes [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} { continue }
+        set box [$inst getBBox]
+        dict lappend boxes [$box yMin] [list $name [$box xMin] [$box xMax] [$box yMax]]
+        set old [lindex [dict get $before $name] 0]
+        set new [[$inst getMaster] getName]
+        if {$new ne $old && ![same_pins $old $new]} { lappend resized $inst $old }
+    }
+    set undone 0
+    foreach {inst old} $resized {
+        set box [$inst getBBox]
+        set fits 0
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] <= [$box yMin] && [$box yMax] <= [$row_box yMax]
+                && [$row_box xMin] <= [$box xMin] && [$box xMax] <= [$row_box xMax]} {
+                set fits 1
+                break
+            }
+        }
+        # Neighbours in the rows that the cell spans; a start cell is never moved, so its box is final.
+        foreach y [dict keys $boxes] {
+            if {!$fits} break
+            foreach other [dict get $boxes $y] {
+                lassign $other other_name x_min x_max y_max
+                if {$other_name eq [$inst getName] || $y_max <= [$box yMin] || $y >= [$box yMax]} { continue }
+                if {$x_min < [$box xMax] && [$box xMin] < $x_max} {
+                    set fits 0
+                    break
+                }
+            }
+        }
+        if {$fits} { continue }
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        $inst setDoNotTouch 1
+        incr undone
+        puts "eco: [$inst getName] keeps $old: the wider master does not fit at its place"
+    }
+    return $undone
+}
+
+# Runs a repair, and at rre_eco runs it again while resizes had to be undone (at most three times in all).
+proc repair_in_place {before script} {
+    uplevel 1 $script
+    for {set pass 2} {$pass <= 3 && [undo_moving_resizes $before]} {incr pass} {
+        uplevel 1 $script
+    }
+    undo_moving_resizes $before
+}
+
+# Only instances that the session added, or at rre resized to another width, may move, and the incremental
 # global route then rebuilds the guides of every net whose pins changed.
 proc finish_eco_repair {before reason} {
+    global eco_level
     set after [instance_states]
     set movable [record_changes $before $after $reason]
+    if {$eco_level eq "rre_eco"} {
+        set movable [lmap name $movable { if {[dict exists $before $name]} continue; set name }]
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getName] ni $movable && [$inst getPlacementStatus] eq "PLACED"} {

@@ -2,8 +2,9 @@
 # Slew and hold endpoints that the routed-database repair left (make patch): the repaired route of rre is
 # extracted, a net with a load over the slew limit at SS gets a buffer for its slow loads
 # (flow/slew_patch.tcl), each corner where hold binds gets delay cells ahead of the endpoints that still miss
-# (flow/patch.tcl), the slew limit is applied again at FF, and the changed nets are routed again. With
-# nothing to mend, the repaired database stands.
+# (flow/patch.tcl), the slew limit is applied again at FF, the clock trunk is trimmed to release 1.0's mean
+# register arrival (flow/trunk_trim.tcl), and the changed nets are routed again. With nothing to mend, the
+# repaired database stands.
 # Usage: flow/patch.sh THREADS ROUTE_THREADS
 set -euo pipefail
 threads=$1
@@ -27,14 +28,20 @@ ECO_EXTRACT_ODB=$start ECO_EXTRACT_SPEF=$dir/start.spef session start_extract ec
 ECO_CORNER=SS ECO_FROM=$start ECO_TO=$dir/patch_SS.odb session slew_SS slew_patch.tcl
 ECO_CORNER=TT ECO_FROM=$dir/patch_SS.odb ECO_TO=$dir/patch_TT.odb session patch_TT patch.tcl
 ECO_CORNER=FF ECO_FROM=$dir/patch_TT.odb ECO_TO=$dir/patch_FF.odb session patch_FF patch.tcl
-ECO_CORNER=FF ECO_FROM=$dir/patch_FF.odb ECO_TO=$dir/eco.odb session slew_FF slew_patch.tcl
+ECO_CORNER=FF ECO_FROM=$dir/patch_FF.odb ECO_TO=$dir/slew_FF.odb session slew_FF slew_patch.tcl
+ECO_FROM=$dir/slew_FF.odb ECO_TO=$dir/eco.odb session trunk_trim trunk_trim.tcl
 cat $dir/reports/slew_patch_SS.txt $dir/reports/patch_TT.txt $dir/reports/patch_FF.txt $dir/reports/slew_patch_FF.txt \
-    | sed 's/^/patch: /'
+    $dir/reports/trunk_trim.txt | sed 's/^/patch: /'
 nets=$(sort -u $dir/rerouted_nets.txt | grep -c . || true)
+changed=$(grep -v '^#' $dir/changed_instances.tsv | tail -n +2 | grep -c . || true)
 echo "patch: $(grep -c '^slew_patch' $dir/changed_instances.tsv || true) slew buffers," \
-    "$(grep -c '^hold_patch' $dir/changed_instances.tsv || true) delay cells, $nets nets to route again"
-if [ $nets -eq 0 ]; then
+    "$(grep -c '^hold_patch' $dir/changed_instances.tsv || true) delay cells," \
+    "$(grep -c 'clock trunk trim' $dir/changed_instances.tsv || true) trunk changes, $nets nets to route again"
+if [ $changed -eq 0 ]; then
     cp $start $dir/fix.odb
+elif [ $nets -eq 0 ]; then
+    # Flavor swaps alone keep every wire.
+    cp $dir/eco.odb $dir/fix.odb
 else
     flow/eco_route.sh $dir $route_threads
     grep '^eco_route:' $dir/eco_route.log | sed 's/^/patch: /'
