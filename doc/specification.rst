@@ -414,7 +414,19 @@ shorter would clock the port registers that much early against a top
 balanced for 1.0 (at SS, ``rsp_tready`` to the release's output registers
 would go from +3.9 to about -112 ps). At the tree stage 1.0 read 490.6 ps at
 SS and 299.8 ps at FF on placement estimates, so the trunk aims at 490 ps
-there. The delay sits in the trunk because both sides of every
+there. The extraction of the routed layout then lands below the tree
+stage's figure by a margin that varies from layout to layout: 9.4 ps in run
+``backend-16`` and 3.5 ps in run ``backend-17``, whose 488.2 ps at SS missed
+by 12.2 ps. The hold patch therefore trims the trunk on the extraction of
+the repaired route (``flow/trunk_trim.tcl``), with the three corners in one
+session. It can take out up to two middle trunk stages, whose input net
+then feeds the next stage and is routed again, and give trunk stages the
+RVT flavor of their master, which keeps every pin and wire. The trunk's
+buffers stand in adjacent rows, so a middle stage's removal is counted as
+its own arrival step, and each flavor choice is timed. The configuration
+nearest 1.0's means at the worst of the three corners is kept; a trunk
+already within 3 ps of them at every corner is left alone. SLVT is not
+offered, since the kit update bans it. The delay sits in the trunk because both sides of every
 register-to-register path share it, and common-path pessimism removal takes
 it out of the 5% derate. In the leaves, as in 1.0's balancing, it is derated
 on both sides of every path between two leaves.
@@ -492,7 +504,8 @@ still over the 320 ps slew limit, because ``repair_design`` leaves a net
 that case analysis holds constant: in ``backend-16`` the far loads of the
 ``test_mode`` net read 382 ps. One BUFx6f goes halfway between the driver
 and the slow loads (``flow/slew_patch.tcl``), and each ECO round runs the
-same step. The flow's last timing report is ``make final-timing``,
+same step. Last, the patch trims the clock trunk to release 1.0's mean
+register arrival (section Latency and skew). The flow's last timing report is ``make final-timing``,
 one session a mode and corner on the final database and its extraction; the
 final stage prints its func figures at SS and FF from the same sessions. It
 reads the flop libraries through a copy whose clock gates keep their rising
@@ -785,7 +798,15 @@ bans SLVT AOI and OAI cells of four or more inputs and the smallest SLVT XOR2
 and XNOR2, and raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7
 in copies of the technology LEF and the extraction rules. ``rre_eco`` starts
 from the routed ``rre`` database, swaps the banned cells, repairs timing and
-routes incrementally with no macro, pin or outline change.
+routes incrementally with no macro, pin or outline change, and with every
+cell of ``rre`` at its place, which sign-off's frozen check holds. A resize
+that the repair makes stays only where the wider master fits at the cell's
+origin, inside its row and clear of every other cell of the start;
+otherwise the cell takes its old master back, is marked ``dont_touch``, and
+the repair runs again to find another way (at most three times a session,
+``undo_moving_resizes`` in ``flow/eco_setup.tcl``). Only added cells are
+legalized. In run ``release-1.2`` legalization had shifted three widened
+buffers by up to 0.32 um, and frozen failed.
 
 The banned list is derived, not typed: the script reads the installed
 Liberty (function, input count, drive strength at TT) and the cell LEFs, and
