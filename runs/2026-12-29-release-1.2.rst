@@ -60,10 +60,15 @@ Two failures remain, and neither has a fix yet:
       recovery_targets: FAIL mean arrival at TT 368.1 ps, release 1.0 357.8 ps, more than 10.0 ps apart
       recovery_targets: mean arrival at FF 300.5 ps, release 1.0 291.1 ps: passed
 
-  The tree of ``988fd17`` feeds the skid gate copies from eight tap buffers
-  instead of few, which is the likely cause; it has not been traced.
+  The cause was traced afterwards (run record "Backend-18"): it is not the
+  tap buffers of ``988fd17`` but the margin between the tree stage's
+  estimate and the routed extraction, which differs from layout to layout
+  (9.4 ps in ``backend-16``, 3.5 ps here), while the trunk aims at the tree
+  stage's figure.
 * ``frozen`` of ``rre_eco``: the ECO's legalization moved three cells of
-  ``rre`` that it did not change::
+  ``rre``. All three had been resized by the ECO to wider masters
+  (BUFx6f to BUFx12f, BUFx2 to BUFx3), which no longer fitted at their
+  origins::
 
       fail placement: 3 changes: rebuffer14917 (was 120.312 163.08 R0, is 119.988 163.08 R0), rebuffer15887 (was 206.712 199.53 MX, is 206.388 199.53 MX), wire17218 (was 120.69 177.66 R0, ...
 

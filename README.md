@@ -16,7 +16,7 @@ and puts its queue pair in error. It is built in ASAP7 for 1.1 GHz.
 |---|---|---|---|
 | 1.0 | `6b0b761` | `backend-12`, `eco-5` | Signed off against the limits of its day: `SIGNOFF PASS` at both levels, own scripts 9 of 9 and 7 of 7. Its RTL has the two defects that 1.1 mends, and its limits had no 1.3 us throughput goal |
 | 1.1 | `78455be` | `backend-16`, `release-1.1` | Not signed off: `SIGNOFF OPEN` at both levels, open only the listed 1.3 us throughput goal, which no policy for freeing the 128 tags can meet on the workload with the lines that the segmenter reads; own scripts 13 of 13 and 9 of 9. Its RTL has the two defects that 1.2 mends |
-| 1.2 | `2d7fca0` | `backend-17`, `release-1.2` | Not signed off: `rre` `SIGNOFF OPEN` (only the 1.3 us goal) with own script recovery-targets failed (mean clk arrival 12.2 ps over 1.0's at SS); `rre_eco` `SIGNOFF FAIL` on frozen (3 cells moved by the ECO's legalization) |
+| 1.2 | `2d7fca0` | `backend-17`, `release-1.2` | Not signed off: `rre` `SIGNOFF OPEN` (only the 1.3 us goal) with own script recovery-targets failed (mean clk arrival 12.2 ps over 1.0's at SS); `rre_eco` `SIGNOFF FAIL` on frozen (3 cells that the ECO had resized were moved by its legalization) |
 
 Release 1.0 rebuilds from its commit: a clean `make flow` at `6b0b761` on a
 new machine gave every database of `backend-11` byte for byte (run record
@@ -59,9 +59,13 @@ both levels on that build, every stage taken by its content digest (run
 `rre` gives setup +8.6 ps, hold +4.1 ps, 128.18 mW and 329.8 Gb/s at 1.3
 us, but its own script recovery-targets fails: the mean clk arrival is
 488.2 ps at SS and 368.1 at TT, over 10 ps from 1.0's. `rre_eco` fails
-frozen, because its legalization moved three unchanged cells of `rre`.
-Neither failure is mended, so release 1.2 is not complete, and the figures
-below are 1.1's.
+frozen, because its legalization moved three cells of `rre` that the ECO
+had resized to wider masters. Release 1.2 is not complete, and the figures
+below are 1.1's. The flow now mends both causes: the hold patch trims the
+clock trunk to 1.0's mean arrival on the extraction of the repaired route,
+and the ECO keeps every cell of `rre` at its origin (specification,
+sections Latency and skew and Kit update). A layout of 1.2's RTL with that
+flow is under way (run `backend-18`) and has not yet been judged.
 
 ### Release 1.1
 
@@ -177,9 +181,9 @@ package).
 | `make checks`, `make checks-test` | Four-state simulation, cell count and SLVT share, and their negative cases |
 | `make signoff` | Both levels: for `rre` the whole flow to GDS, the full sign-off run, the project's own scripts and the hand-off views; then for `rre_eco` the updated kit, the ECO stage, its detailed route and GDS, its sign-off run, its own scripts and hand-off views. Each level is judged even if the other fails, and the last two lines give the verdict of each (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`; `ROUTE_END_ITER=N` stops detailed routing after iteration N, as in `backend-6`) |
 | `make signoff-rre`, `make eco-signoff` | One level alone, with its own scripts and verdict line |
-| `make fix`, `make patch` | The timing repair of `rre` on its routed database, in up to two rounds of repair and incremental route (`flow/fix.sh`), then a buffer for the slow loads of each net that the repair left over the slew limit and a delay cell ahead of each hold endpoint that it left (`flow/patch.sh`), ahead of the final stage |
+| `make fix`, `make patch` | The timing repair of `rre` on its routed database, in up to two rounds of repair and incremental route (`flow/fix.sh`), then a buffer for the slow loads of each net that the repair left over the slew limit and a delay cell ahead of each hold endpoint that it left, and last a trim of the clock trunk to release 1.0's mean clk register arrival at SS, TT and FF (`flow/patch.sh`, `flow/trunk_trim.tcl`), ahead of the final stage |
 | `make final-timing` | The flow's last timing report: one session a mode and corner on the final database and its extraction |
-| `make kit-update`, `make eco` | The updated kit in `build/kit/` (banned cells derived from Liberty and LEF, wire capacitance raised), and the ECO of `rre_eco` on the final `rre` database in up to two rounds of repair and incremental route (`flow/eco_rounds.sh`), with its antenna check, fill and views |
+| `make kit-update`, `make eco` | The updated kit in `build/kit/` (banned cells derived from Liberty and LEF, wire capacitance raised), and the ECO of `rre_eco` on the final `rre` database in up to two rounds of repair and incremental route (`flow/eco_rounds.sh`), with every cell of `rre` kept at its origin (a resize that does not fit in place is undone and the repair runs again), with its antenna check, fill and views |
 | `make measure`, `make power-groups` | Measurements of a built database for a before-and-after record, with `MEASURE_STAGE=final` (default), `groute` or `cts`: every instance in exactly one class (`cell-classes`), each hold cell by the path that its chain serves (`hold-classes`), the mean clk register arrival and its spread at SS, TT and FF (`clock-arrivals`), and the sign-off power figure by the same classes beside OpenROAD's own report (`power-groups`). Each has a `-test` target with its negative cases. They never rebuild the database that they read |
 | `make tree-gate` | The gates that a tree must pass before the detailed route: clock pin slew at most 57 ps at TT and at most 1,600 and 1,800 hold cells at the tree stage and at global route (`tree-gate-test` for its negative cases) |
 | `make recovery-targets` | The release 1.1 targets that sign-off does not judge, on the final database: hold cells, cells without spares and the mean clk arrival at SS, TT and FF against 1.0's (`recovery-targets-test` for its negative cases) |
@@ -201,7 +205,10 @@ of its inputs, so a fresh checkout rebuilds everything from committed files.
   keeps the verdict of each level at `SIGNOFF OPEN`.
 - Release 1.2 (run `release-1.2`): `rre`'s mean clk arrival is 12.2 ps
   (SS) and 10.3 ps (TT) later than 1.0's, against 10 ps, and the ECO of
-  `rre_eco` moved three unchanged cells (frozen fails).
+  `rre_eco` moved three cells of `rre` that it had resized (frozen fails).
+  The flow's mends for both (trunk trim, ECO in place) have not yet been
+  through a whole `make signoff`; run `backend-18` is the layout that
+  carries them.
 - No share of the 2.5% static IR limit has been agreed with the NIC level.
   On ideal sources at the bump map that we assume, the block takes
   VDD 2.30% (16.1 mV), VSS 1.38%, which leaves the NIC level 0.20%.
