@@ -333,6 +333,15 @@ OpenROAD (cells and macros).
      - 0
      - as ``backend-17``
      - not read
+   * - ``backend-18``
+     - release 1.2 with the trunk trim and the in-place ECO of ``3fbab11``, from an empty build folder at ``93d54a9``: ``rre`` to GDS, mean clk arrival 474.8 / 356.3 / 289.6 ps (SS / TT / FF); not yet judged by sign-off
+     - +8.4 (flow)
+     - 0.0
+     - +4.2 / +4.1 (flow)
+     - 966 / 1,125
+     - 0
+     - 0 violations after detailed route (84 min)
+     - not read
 
 Records:
 
@@ -361,6 +370,7 @@ Records:
 * ``release-1.1``: :doc:`2026-12-29-release-1.1`
 * ``backend-17``: :doc:`2026-12-29-backend-17`
 * ``release-1.2``: :doc:`2026-12-29-release-1.2`
+* ``backend-18``: :doc:`2026-12-30-backend-18`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):

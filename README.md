@@ -64,8 +64,12 @@ had resized to wider masters. Release 1.2 is not complete, and the figures
 below are 1.1's. The flow now mends both causes: the hold patch trims the
 clock trunk to 1.0's mean arrival on the extraction of the repaired route,
 and the ECO keeps every cell of `rre` at its origin (specification,
-sections Latency and skew and Kit update). A layout of 1.2's RTL with that
-flow is under way (run `backend-18`) and has not yet been judged.
+sections Latency and skew and Kit update). Run `backend-18` laid out 1.2's RTL
+with that flow from an empty build folder: `rre` reached GDS with setup
++8.4 ps and hold +4.1 ps in the flow's own timing and a mean clk arrival of
+474.8 / 356.3 / 289.6 ps at SS / TT / FF (`make recovery-targets` passes),
+and its ECO level kept the two buffers that had moved at their masters. No
+sign-off run has judged that layout yet.
 
 ### Release 1.1
 
