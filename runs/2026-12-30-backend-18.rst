@@ -94,14 +94,31 @@ The spread of the clk register arrivals at SS is 90.6 ps (447.1 to
 The ECO level
 -------------
 
-The ECO of ``rre_eco`` on this database started at 07:35. Its first round
-kept two start cells at their masters, the two that release 1.2's ECO had
-widened and moved::
+The ECO of ``rre_eco`` on this database (``make eco-gds eco-changes`` in
+the same clone) ran from 07:35 to 09:41. Its first round kept two start
+cells at their masters, the two that release 1.2's ECO had widened and
+moved::
 
     eco: round 1: eco: rebuffer14917 keeps BUFx6f_ASAP7_75t_SL: the wider master does not fit at its place
     eco: round 1: eco: rebuffer15887 keeps BUFx6f_ASAP7_75t_SL: the wider master does not fit at its place
+    eco: round 1: SS frozen setup wns -11.5 tns -29.8 hold wns -1.6 tns -4.5 slew 10 capacitance 0
     eco: round 1: SS_last repaired setup wns 5.5 tns 0.0 hold wns 17.9 tns 0.0 slew 0 capacitance 0
+    eco: round 1: FF repaired setup wns 168.3 tns 0.0 hold wns 4.0 tns 0.0 slew 0 capacitance 0
     eco: round 1: 43 changed instances, 40 nets to route again
+    eco: round 1: eco_route: 0 routing violations
+    eco: round 2: SS frozen setup wns -9.3 tns -14.3 hold wns 17.9 tns 0.0 slew 1 capacitance 0
+    eco: round 2: SS_last repaired setup wns 5.5 tns 0.0 hold wns 17.9 tns 0.0 slew 0 capacitance 0
+    eco: round 2: 3 changed instances, 2 nets to route again
+    eco: round 2: eco_route: 0 routing violations
+
+The committed list ``eco/changed_instances.tsv`` (``24d16a8``) holds the
+changes of both rounds in 46 rows on 45 instances: 11 banned SLVT cells
+swapped to LVT, 16 cells of ``rre`` resized in place, and 18 buffers added,
+one of which (``wire17270``) round 2 resized again. The incremental routes
+took 42 and 46 minutes, and the GDS was written at 09:41. The figures in
+this section are the ECO's own timing at the raised wire capacitance on
+its own extraction; sign-off's figures for this level are in run record
+"Release-1.3".
 
 Times
 -----
@@ -112,15 +129,17 @@ minutes for the whole route of ``backend-17``), the repair 1 hour 42
 minutes (05:07 to 06:49; incremental routes of about 53 and 23 minutes),
 the patch 40 minutes (its sessions with the trim 17, the route of the
 joined trunk net 22), and the final stage, GDS and picture 6 minutes: 4
-hours 45 minutes for ``rre`` to GDS. A clean ``make ci`` ran beside the first
-two hours at low priority and passed 7 of 7 in 68 minutes.
+hours 45 minutes for ``rre`` to GDS. The ECO level then took 2 hours 6
+minutes, so both levels took 6 hours 51 minutes from an empty build folder
+on this machine. A clean ``make ci`` ran beside the first two hours at low
+priority and passed 7 of 7 in 68 minutes.
 
 What was not done
 -----------------
 
-No sign-off run has judged this layout yet, so neither level has a verdict
-from it, and ``runs/signoff.csv`` is unchanged. The own scripts other than
-``recovery-targets`` were not run on it. Whether the layout equals
-``backend-17``'s byte for byte was not checked: that build folder was not
-on this machine. Its reports agree with ``backend-17``'s at every stage
-read, except the tree stage's mean arrival (492.0 against 491.7 ps).
+This record has no sign-off verdict: the layout was judged by one ``make
+signoff`` afterwards, recorded in run record "Release-1.3". Whether the
+layout equals ``backend-17``'s byte for byte was not checked: that build
+folder was not on this machine. Its reports agree with ``backend-17``'s at
+every stage read, except the tree stage's mean arrival (492.0 against
+491.7 ps).

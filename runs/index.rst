@@ -334,7 +334,7 @@ OpenROAD (cells and macros).
      - as ``backend-17``
      - not read
    * - ``backend-18``
-     - release 1.2 with the trunk trim and the in-place ECO of ``3fbab11``, from an empty build folder at ``93d54a9``: ``rre`` to GDS, mean clk arrival 474.8 / 356.3 / 289.6 ps (SS / TT / FF); not yet judged by sign-off
+     - release 1.2 with the trunk trim and the in-place ECO of ``3fbab11``, from an empty build folder at ``93d54a9``: ``rre`` to GDS, mean clk arrival 474.8 / 356.3 / 289.6 ps (SS / TT / FF); ECO level in place (45 instances, no start cell moved); judged in ``release-1.3``
      - +8.4 (flow)
      - 0.0
      - +4.2 / +4.1 (flow)
@@ -342,6 +342,15 @@ OpenROAD (cells and macros).
      - 0
      - 0 violations after detailed route (84 min)
      - not read
+   * - ``release-1.3``
+     - ``make signoff SIGNOFF_ARGS=--record`` at ``24d16a8`` over ``backend-18``'s build, every stage by digest: SIGNOFF OPEN at both levels (only the listed 1.3 us goal), own scripts 13 of 13 and 9 of 9
+     - +8.4 (sign-off; ``rre_eco`` +5.5)
+     - 0.0
+     - +4.1 (sign-off; ``rre_eco`` +4.0)
+     - 966 / 1,125
+     - 0
+     - as ``backend-18``
+     - 36,596 (cells 10,460, macros 26,136)
 
 Records:
 
@@ -371,6 +380,7 @@ Records:
 * ``backend-17``: :doc:`2026-12-29-backend-17`
 * ``release-1.2``: :doc:`2026-12-29-release-1.2`
 * ``backend-18``: :doc:`2026-12-30-backend-18`
+* ``release-1.3``: :doc:`2026-12-30-release-1.3`
 
 Sign-off runs of the function group (``signoff run --only
 lock,design,bench,coverage,mutants``):
