@@ -120,9 +120,10 @@ latency, and with spare cells for metal-only ECOs:
   1.2).
 
 Each has a bench phase that fails on 1.0's RTL and passes on 1.1's
-(verification notes; run record "Backend-16"). The repairs of 1.1, 1.2
-and 1.3 were each laid out anew rather than patched into an earlier
-database, so no functional ECO script or metal patch exists for them.
+(verification notes; run record "Backend-16"). The repairs of 1.1 and
+1.2 were laid out anew each time (1.1, 1.2 and 1.3) rather than patched
+into an earlier database, so no functional ECO script or metal patch
+exists for them.
 Release 1.1 was judged in run `release-1.1` at `78455be`: `SIGNOFF OPEN`
 at both levels, open only the 1.3 us goal, own scripts 13 of 13 and 9 of 9.
 
