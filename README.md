@@ -197,7 +197,7 @@ package).
 | `make recovery-targets` | The release 1.1 targets that sign-off does not judge, on the final database: hold cells, cells without spares and the mean clk arrival at SS, TT and FF against 1.0's (`recovery-targets-test` for its negative cases) |
 | `make handoff` | GDS, LEF abstract, netlist, SPEF and Liberty at SS, TT and FF, SDC per mode and pin order of a level in `build/handoff/LEVEL/` (`HANDOFF_LEVEL=rre` by default), described in `doc/integration.rst` |
 
-A clean `make ci` took 35 minutes on 15 cores with an empty `HOME`, beside a detailed route (at `e82df28`). `build/` may be a link to a cache folder. Every stage depends on the content
+A clean `make ci` took 35 minutes on 15 cores with an empty `HOME`, beside a detailed route (at `e82df28`), and 51 minutes alone on the slower machine of release 1.3 (at `7dbe743`, 7 of 7 passed). `build/` may be a link to a cache folder. Every stage depends on the content
 of its inputs, so a fresh checkout rebuilds everything from committed files.
 
 ## What is open
